@@ -1,0 +1,44 @@
+# pcl_engine layout settings, by stage
+
+# floorplan
+# 320 rows of 0.27 um by 5270 sites of 0.054 um (284.58 x 86.40 um); the height is a multiple of
+# both the row and the M4 track pitch, so that SRAMs flush with the north edge keep their pins on track
+set core_rows 320
+set core_sites 5270
+set row_height 0.27
+set site_width 0.054
+set node_channels {6.480 4.860 2.700}
+set macro_halo 0.540
+set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef]
+proc macro_libs {corner} {
+  return [list $::kit/lib/NLDM/fakeram_256x64.lib $::kit/lib/NLDM/fakeram_256x128.lib]
+}
+set pin_layer M5
+set input_span {0.02 0.60}
+set output_span {0.72 0.98}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_pitch 25.0
+
+# grid
+set grid_top_layer M6
+set rail_width 0.018
+set strap_m5 {0.216 5.40 0.300}
+set strap_m6 {0.416 5.40 0.513}
+
+# routing
+set signal_layers M1-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 8
+set scan_blocks {}
+
+# placement
+set place_density 0.62
+
+# targets held by the floorplan check
+set utilization_target 51.0
+set utilization_limit 56.0
+set utilization_tolerance 5.0

@@ -1,0 +1,22 @@
+source flow/common.tcl
+open_stage $::env(IN)
+bar_cells
+routing_setup
+
+# spread again by timing, now that the chains are in
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# ports, slews and setup
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+source flow/reports.tcl
+write_def $::env(OUT_DIR)/placed.def
+write_verilog $::env(OUT_DIR)/placed.v
+close_stage $::env(OUT_DB)

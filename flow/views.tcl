@@ -1,0 +1,28 @@
+# abstract and one corner's timing view of the placed block; one corner a session, so that
+# no view takes another corner's delays
+source flow/common.tcl
+set corner $::env(VIEW_CORNER)
+read_kit $corner
+read_db $::env(IN)
+source $kit/setRC.tcl
+
+# the view's constraints lack the driving cells, which write_timing_model would count into every arc
+set handle [open $::env(SDC)]
+set lines [split [read $handle] "\n"]
+close $handle
+set view_sdc $::env(OUT_DIR)/view.sdc
+set handle [open $view_sdc w]
+foreach line $lines {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $handle $line
+  }
+}
+close $handle
+read_sdc $view_sdc
+
+estimate_parasitics -placement
+set name $::env(DESIGN)
+write_timing_model -library_name ${name}_[string tolower $corner] $::env(OUT_DIR)/${name}_[string tolower $corner].lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$name.lef
+}
