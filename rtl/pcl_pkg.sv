@@ -1,8 +1,9 @@
 package pcl_pkg;
 
   // sizing
-  localparam int RULES_PER_BUCKET = 4;
+  localparam int RULES_PER_BUCKET = 6;
   localparam int ENGINES = 8;
+  localparam int COLUMNS = ENGINES / 2;
   localparam int NODE_LEVELS = 5;
   localparam int LEAF_SRAMS = 2 * RULES_PER_BUCKET;
 
@@ -76,5 +77,6 @@ package pcl_pkg;
   localparam logic [15:0] STATUS_NO_TARGET = 16'd2;
   localparam logic [15:0] STATUS_BAD_WORD = 16'd3;
   localparam logic [15:0] STATUS_UNPAIRED = 16'd4;
+  localparam int STATUS_BITS = 3;
 
 endpackage
