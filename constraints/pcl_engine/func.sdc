@@ -27,10 +27,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 10 $data_outputs
 
 # port budgets
-# the inputs leave top registers in the spine beside the engine edge, the outputs end in top registers there
+# the inputs leave top registers in the spine beside the engine edge, and the outputs
+# cross the top's pair merge before its registers, so the top keeps most of that cycle
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 180 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 160 $data_outputs
+set_output_delay {*}$outside -max 450 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# child-address step
+# the final revision adds a shift by a second cut width before every SRAM address, so the
+# base keeps 150 ps of that cycle free: the address pins are held to the period less 150 ps
+set_max_delay 738.88 -to [get_pins */addr_in*]
