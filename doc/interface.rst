@@ -124,7 +124,7 @@ result for the packet.
 Rule word
 ---------
 
-A bucket holds ``RULES_PER_BUCKET`` (R, 4 in this design) slots, each with a
+A bucket holds ``RULES_PER_BUCKET`` (R, 6 in this design) slots, each with a
 256-bit rule. Bits [127:0] are the rule's low half and bits [255:128] its
 high half.
 

@@ -22,8 +22,12 @@ sizing parameter             ``RULES_PER_BUCKET`` in ``pcl_pkg`` (R)
 SRAM macros                  ``fakeram_256x64`` (node levels), ``fakeram_256x128`` (leaf level)
 ============================ ==================================================
 
-An engine holds the root register, five node SRAMs and 2R leaf SRAMs. With
-R = 4 the block holds 8 x 13 = 104 SRAMs.
+An engine holds the root register, five node SRAMs and 2R leaf SRAMs. The
+plan was R = 4, which gives 104 SRAMs in the block. The first synthesis gave
+an engine of 6,978 cells at R = 4 and 7,934 at R = 6, against about 22,000
+planned, so R is set to 6, the allowed value nearest the planned size (the
+counts for R = 3 to 6 are in the run records). The block therefore holds
+8 x 17 = 136 SRAMs, and each bucket holds six rules, 1,536 rules per engine.
 
 Pipeline
 --------
@@ -106,7 +110,110 @@ Every flip-flop is a scan flop except the two synchronizer flops. While
 ``test_mode`` is high, the internal reset follows ``rst_n`` and the
 synchronizer is held clear. ``scan_en`` forces every SRAM's chip enable low
 in the SRAM wrappers. Each engine has 8 chains, balanced within one flop. The
-top has 16 chains. Chain *k* (column *c* = *k* / 4, *j* = *k* mod 4) starts
-at ``scan_in[k]``, passes a share of the top's own flops, then engine *c*
-chains 2\ *j* and 2\ *j* + 1, then engine *c* + 4 chains 2\ *j* and 2\ *j* + 1,
-and ends at ``scan_out[k]``.
+top has 16 chains, balanced within 5%. Chain *k* (column *c* = *k* / 4,
+*j* = *k* mod 4) starts at ``scan_in[k]`` on the west edge, passes a share of
+the top's own flops, then engine *c* chains 2\ *j* and 2\ *j* + 1, then engine
+*c* + 4 chains 2\ *j* and 2\ *j* + 1, then a second share of the top's flops,
+and ends at ``scan_out[k]`` on the east edge. Each chain ends on a flop of the
+east column, so that the path to ``scan_out`` is short in every mode.
+
+Clock
+-----
+
+There is one clock, ``clk``, at both levels. In ``func`` it runs at
+1.125 GHz (888.88 ps) and is timed at SS (0.63 V, 100 C) for setup and at
+FF for hold, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation on cells and nets. The SRAMs have a typical view only, so their
+instances are derated by 10%. In ``shift`` it runs at 100 MHz with
+``scan_en`` high.
+
+The SRAM clock pins hang on the register tree, not on a tree of their own,
+so that the SRAMs and the registers that drive their address pins are
+clocked alike. The top's tree is balanced to the engines' internal insertion
+delay, which the engine's timing views carry.
+
+Budgets
+-------
+
+============================= ==================================================
+Item                          Budget
+============================= ==================================================
+period (func)                 888.88 ps
+setup uncertainty             30 ps
+hold uncertainty              8 ps
+header input delay            400 ps
+result output delay           355 ps
+latency                       24 cycles (26 allowed)
+throughput                    one packet per cycle, 1.125 G lookups/s
+cells                         engine about 22,000, top about 13,000, block about 190,000
+SLVT                          at most 35% of cells at each level
+static IR drop at TT          top 2.5%, engine 0.5%
+child-address setup slack     at least 150 ps at SS after hold repair
+============================= ==================================================
+
+The latency of 24 cycles leaves two of the 26 that the packet pipeline
+allows. They are held for a transport stage on the broadcast or the merge,
+should placement show that one is needed.
+
+The SRAM read stage has 888.88 - 30 = 859 ps before setup uncertainty. The
+clock-to-output of a node SRAM is 218 ps typical, 240 ps derated, which
+leaves about 590 ps for the field extraction and the register setup. The
+odd stage holds the mask, an 8-bit add, two 2-to-1 selects and the wire to
+the next SRAM, whose setup is 55 ps derated. The base revision must leave at
+least 150 ps of this stage unused.
+
+Floorplan
+---------
+
+The top is a rectangle of about 1,030 by 200 um. A west column holds the
+ingress, key builder, configuration decoder and reset synchronizer, with the
+header bus spread along the west edge. The eight engines stand in two rows
+of four: engines 0 to 3 in the north row from west to east, placed as drawn
+(R0), and engines 4 to 7 in the south row, mirrored about the x axis (MX).
+Every engine's port edge therefore faces a horizontal spine between the
+rows, which holds the broadcast registers, the tag line and the pair merges.
+An east column holds the final merge and the result registers, with the
+result bus on the east edge. Channels between neighbouring engines are plain
+and at most 10 um wide. Data flows west to east along the spine.
+
+An engine is about 240 by 90 um, with all its ports on its own south edge,
+inputs toward the west end and outputs toward the east end. Its 17 SRAMs
+stand upright in one row against the north edge, flush with the core
+boundary. From west to east there are three node columns (levels 1 and 2
+stacked, levels 3 and 4 stacked, level 5) and six leaf pairs. The SRAM pins
+are on the macro's west edge, so a leaf pair is one SRAM mirrored (MY) and
+one as drawn, their pin edges facing each other across a channel that holds
+that slot's comparator. Each node column has its level logic and that
+level's copy of the key pipeline in the channel on its pin side, and the key
+passes east from column to column. A band along the south edge holds only
+the input registers, the configuration sideband, the best-of-R select and
+the output registers.
+
+The 15 SRAM columns take 15 x 16.72 = 251 um of the engine's width, and the
+SRAMs take 5 x 702 + 12 x 1,404 = 20,360 um2 of its area. Utilization is
+standard-cell area (logic, scan, clock tree, buffers and taps, without fill
+or decap) over the core area less the macro footprints. The base engine
+routes at about 51% in its outline, and the final engine must route in the
+same outline at no more than 56%.
+
+Power
+-----
+
+The engine's grid has the M1 and M2 follow-pin rails, M5 straps that cross
+the SRAMs' M4 supply stripes, and M6 straps that are the engine's supply
+pins. The top adds M7 straps over the engines and the top logic, and an M8
+and M9 mesh over the whole die. The top is fed as by flip-chip bumps: each
+rail has its own 50 um grid, the VDD and VSS grids offset by 25 um in x and
+y, and each bump feeds the M9 straps under its 16 um pad.
+
+The SRAMs draw 3 mW for each active 256x64 and 5 mW for each 256x128, which
+is 8 x (5 x 3 + 12 x 5) = 600 mW. Over the engines' SRAM rows, about
+8 x 270 x 90 um = 0.19 mm2, that is about 3 W/mm2, so the M7 to M9 mesh is
+sized for that density. The static drop at TT is budgeted at 2.5% for the top and 0.5%
+inside an engine, 3% together.
+
+Routing
+-------
+
+Engines route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
