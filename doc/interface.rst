@@ -210,7 +210,9 @@ both halves of the slot in the same cycle, so that a lookup sees either the
 whole old rule or the whole new one. A high half is accepted only if the last
 low half accepted anywhere in the block was for the same engine, slot and
 bucket, and no high half has been accepted or rejected since it. The record
-of the last low half is cleared by reset and by every high half.
+of the last low half is cleared by reset and by every high half of an
+existing slot, accepted or not. A packet whose target does not exist is not
+a high half, and leaves the record as it is.
 
 Acknowledgement
 ~~~~~~~~~~~~~~~
