@@ -1,0 +1,154 @@
+# The project's own checks, for what the sign-off does not measure. Each prints one PASS or FAIL
+# line and fails when it cannot run. Each check-NAME-negative runs it on a bad input and passes
+# only if the check fails for the expected reason.
+
+include tools/checks_tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_ROOT := build/checks
+CHECK_CASES := tests/cases/checks
+CHECK_ENGINE := build/pcl_engine
+CHECK_TOP := build/citrine_pcl
+CHECK_SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CHECK_SRAM_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
+CHECK_NEGATIVE := python3 scripts/check_negative.py
+
+# latest netlists with stitched chains
+CHECK_ENGINE_SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_ENGINE)/final/final.v) $(CHECK_ENGINE)/scan/stitched.v)
+CHECK_TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final/final.v) $(CHECK_TOP)/scan/stitched.v)
+
+# routed levels as their sign-off runs exported them, so that each netlist matches its parasitics
+CHECK_ENGINE_SIGNOFF ?= build/signoff/pcl_engine
+CHECK_TOP_SIGNOFF ?= build/signoff/citrine_pcl
+
+# stages of a level, latest first
+check_stages = $(addprefix build/$(1)/,final/final.def route/routed.def cts/cts.def place/placed.def)
+
+.PHONY: checks checks-negative \
+        check-scan check-scan-engine check-scan-top check-xprop check-xprop-engine check-xprop-top \
+        check-slvt check-slvt-engine check-slvt-top check-utilization check-clocks check-clocks-engine \
+        check-clocks-top check-channels check-flat-timing \
+        check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
+        check-clocks-negative check-channels-negative check-flat-timing-negative
+
+checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-flat-timing
+checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
+                 check-clocks-negative check-channels-negative check-flat-timing-negative
+
+# scan shift through every chain
+check-scan: check-scan-engine check-scan-top
+
+check-scan-engine:
+	@python3 scripts/check_scan.py --level engine --engine-netlist $(CHECK_ENGINE_SCAN_NETLIST) \
+	  --engine-chains $(CHECK_ENGINE)/scan/chains.txt --sram-models $(CHECK_SRAM_MODELS) \
+	  --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/scan_engine
+
+check-scan-top:
+	@python3 scripts/check_scan.py --level top --netlist $(CHECK_TOP_SCAN_NETLIST) \
+	  --chains $(CHECK_TOP)/scan/chains.txt --engine-netlist $(CHECK_ENGINE_SCAN_NETLIST) \
+	  --engine-chains $(CHECK_ENGINE)/scan/chains.txt \
+	  --sram-models $(CHECK_SRAM_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/scan_top
+
+check-scan-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py cut-scan-enable $(CHECK_ENGINE_SCAN_NETLIST) \
+	  $(CHECK_ROOT)/negative/scan_enable_cut.v
+	@$(CHECK_NEGATIVE) --expect "bits wrong at scan_out" -- python3 scripts/check_scan.py --level engine \
+	  --engine-netlist $(CHECK_ROOT)/negative/scan_enable_cut.v --engine-chains $(CHECK_ENGINE)/scan/chains.txt \
+	  --sram-models $(CHECK_SRAM_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/negative/scan
+
+# unknown control outputs after reset, on the synthesized netlists
+CHECK_ENGINE_XPROP_NETLIST ?= $(CHECK_ENGINE)/synth/netlist.v
+CHECK_TOP_XPROP_NETLIST ?= $(CHECK_TOP)/synth/netlist.v
+
+check-xprop: check-xprop-engine check-xprop-top
+
+check-xprop-engine:
+	@python3 scripts/check_xprop.py --level engine --netlists $(CHECK_ENGINE_XPROP_NETLIST) \
+	  --sram-models $(CHECK_SRAM_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/xprop_engine
+
+check-xprop-top:
+	@python3 scripts/check_xprop.py --level top --netlists $(CHECK_TOP_XPROP_NETLIST) $(CHECK_ENGINE_XPROP_NETLIST) \
+	  --sram-models $(CHECK_SRAM_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/xprop_top
+
+check-xprop-negative:
+	@$(CHECK_NEGATIVE) --expect "unknown at [0-9]+ edges" -- python3 scripts/check_xprop.py --level engine \
+	  --netlists $(CHECK_CASES)/xprop_unreset_engine.v --sram-models $(CHECK_SRAM_MODELS) \
+	  --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/negative/xprop
+
+# SLVT share of each level
+check-slvt: check-slvt-engine check-slvt-top
+
+check-slvt-engine:
+	@python3 scripts/check_slvt.py --top pcl_engine $(call check_stages,pcl_engine) $(CHECK_ENGINE)/synth/netlist.v
+
+check-slvt-top:
+	@python3 scripts/check_slvt.py --top citrine_pcl $(call check_stages,citrine_pcl) $(CHECK_TOP)/synth/netlist.v
+
+check-slvt-negative:
+	@$(CHECK_NEGATIVE) --expect "SLVT 40.0%" -- python3 scripts/check_slvt.py --top citrine_pcl \
+	  $(CHECK_CASES)/slvt_heavy.def
+
+# engine utilization at each stage
+check-utilization:
+	@python3 scripts/check_utilization.py --top pcl_engine $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) \
+	  $(call check_stages,pcl_engine)
+
+check-utilization-negative:
+	@$(CHECK_NEGATIVE) --expect "60.0% \(limit 56%\)" -- python3 scripts/check_utilization.py --top pcl_engine \
+	  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) $(CHECK_CASES)/utilization_full.def
+
+# clock insertion and skew per corner: the engine's figures, and the top timed flat
+CHECK_ENGINE_SDCS := constraints/pcl_engine/func.sdc constraints/pcl_engine/shift.sdc
+CHECK_TOP_SDCS := constraints/citrine_pcl/func.sdc constraints/citrine_pcl/shift.sdc
+
+check-clocks: check-clocks-engine check-clocks-top
+
+check-clocks-engine:
+	@python3 scripts/check_clocks.py --top pcl_engine --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v \
+	  --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics --sdc constraints/pcl_engine/func.sdc \
+	  $(addprefix --mode-sdc ,$(CHECK_ENGINE_SDCS)) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/clocks
+
+check-clocks-top:
+	@python3 scripts/check_clocks.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
+	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
+	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
+	  --sdc constraints/citrine_pcl/func.sdc \
+	  $(addprefix --mode-sdc ,$(CHECK_TOP_SDCS) $(CHECK_ENGINE_SDCS)) --judge-ports --layout $(CHECK_TIMER) \
+	  --work $(CHECK_ROOT)/clocks
+
+check-clocks-negative:
+	@$(CHECK_NEGATIVE) --expect "limits clock-path slew" -- python3 scripts/check_clocks.py --top pcl_engine \
+	  --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
+	  --sdc constraints/pcl_engine/func.sdc --mode-sdc $(CHECK_CASES)/clock_slew_limit.sdc --layout $(CHECK_TIMER) \
+	  --work $(CHECK_ROOT)/negative/clocks
+
+# channels between neighbouring engines
+check-channels:
+	@python3 scripts/check_channels.py --macro-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
+	  --def $(firstword $(wildcard $(call check_stages,citrine_pcl)) $(CHECK_TOP)/final/final.def)
+
+check-channels-negative:
+	@$(CHECK_NEGATIVE) --expect "is 12.420 um" -- python3 scripts/check_channels.py \
+	  --def $(CHECK_CASES)/channels_wide.def --macro-lef $(CHECK_CASES)/channels_engine.lef
+
+# setup and hold with the engines flat in the top
+CHECK_FLAT_MODES = $(foreach mode,func shift,--mode $(mode)=constraints/$(1)/$(mode).sdc)
+
+check-flat-timing:
+	@python3 scripts/check_flat_timing.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
+	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
+	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
+	  $(call CHECK_FLAT_MODES,citrine_pcl) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/flat_timing
+
+# a level without parasitics, and the engine at a period it cannot meet
+check-flat-timing-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@$(CHECK_NEGATIVE) --expect "no pcl_engine SPEF" -- python3 scripts/check_flat_timing.py --top pcl_engine \
+	  --netlist $(CHECK_CASES)/xprop_unreset_engine.v --spef-dir $(CHECK_CASES)/no_parasitics \
+	  --mode func=constraints/pcl_engine/func.sdc --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/negative/flat_timing
+	@python3 scripts/check_bad_copy.py shorten-period constraints/pcl_engine/func.sdc \
+	  $(CHECK_ROOT)/negative/func_300ps.sdc --period 300
+	@$(CHECK_NEGATIVE) --expect "setup -[0-9]" -- python3 scripts/check_flat_timing.py --top pcl_engine \
+	  --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
+	  --mode func=$(CHECK_ROOT)/negative/func_300ps.sdc --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/negative/flat_timing

@@ -1,0 +1,185 @@
+Citrine-PCL own checks
+======================
+
+The sign-off judges each level on its own, with the engines seen from the top
+through their abstract and timing views. The checks below cover what it does
+not measure: scan shift and the exit from test mode in gate simulation,
+unknown control outputs after reset, the SLVT share and utilization as the
+specification defines them, clocks and timing with the engines flat in the
+top, and the channels between engines.
+
+Each check is a make target that prints one line, PASS or FAIL, with its
+figure, and exits non-zero when it fails. A check that cannot run also fails:
+a missing input, an unread line of a report, a simulation or timer that stops
+or runs out of time. Each check has a negative target that runs it on a bad
+input and passes only when the check fails for the expected reason. The bad
+inputs are small files under ``tests/cases/checks``, or copies of real inputs
+with one fault made in them at run time. Scratch files go to ``build/checks``.
+
+=============================== ============================================== ===================
+Target                          Measures                                       Limit
+=============================== ============================================== ===================
+``check-scan-engine``           scan shift through the engine's 8 chains       exact chain length
+``check-scan-top``              scan shift through the top's 16 chains, then   exact chain length,
+                                the exit from test mode                        24-cycle latency
+``check-xprop-engine``          ``match_valid``, ``match_hit`` after reset      never unknown
+``check-xprop-top``             ``res_valid``, ``res_hit``, ``scan_out`` after  never unknown
+                                reset
+``check-slvt-engine``           SLVT share of the engine's logic cells         35%
+``check-slvt-top``              SLVT share of the top's own logic cells        35%
+``check-utilization``           engine utilization at each stage with a DEF    56%
+``check-clocks-engine``         insertion delay and skew per corner            figures only
+``check-clocks-top``            the same with the engines flat, and registers  5% of the period
+                                on port paths against the mean arrival
+``check-channels``              channels between neighbouring engines          10 um, no logic
+``check-flat-timing``           setup and hold with the engines flat, both     0 ps
+                                modes, SS and FF
+=============================== ============================================== ===================
+
+``make checks`` runs every check and ``make checks-negative`` every negative
+target. The tools that the checks run are named in the tools folder.
+
+Inputs
+------
+
+Every check reads what the flow and the sign-off leave in ``build``, and
+never writes there. Make variables select other inputs.
+
+=============================== ===============================================================
+Variable                        Default
+=============================== ===============================================================
+``CHECK_ENGINE_SCAN_NETLIST``   the engine's final netlist, or its stitched netlist before it
+``CHECK_TOP_SCAN_NETLIST``      the same for the top
+``CHECK_ENGINE_XPROP_NETLIST``  the engine's synthesized netlist
+``CHECK_TOP_XPROP_NETLIST``     the top's synthesized netlist
+``CHECK_ENGINE_SIGNOFF``        the engine's sign-off run, for its netlist and parasitics
+``CHECK_TOP_SIGNOFF``           the top's sign-off run, for its netlist and parasitics
+=============================== ===============================================================
+
+The timing checks take each level's netlist from its sign-off run, which was
+exported from the same database as the parasitics that it extracted. A flow
+netlist that is newer than the parasitics would leave nets without them, and
+such a pair is refused.
+
+Scan shift
+----------
+
+The chains of each level are traced in its netlist from ``scan_in[k]`` to
+``scan_out[k]`` through buffers and inverters, and compared segment by
+segment with the flow's chain report. A run of engine chains that the RTL
+joins with no top flop between them counts as one segment. Every scan flop
+must be on a chain. The lengths and the inversion of each chain come from
+this trace. The SDFH scan flops have only an inverting output, so a chain
+inverts once for each flop and each inverter on it.
+
+The netlist is then simulated with the kit's cell models and the project's
+SRAM models, with ``scan_en`` and ``test_mode`` high, ``rst_n`` high and a
+10 ns clock. A pseudo-random pattern is shifted into every chain, and each bit
+must leave ``scan_out`` exactly as many edges later as the chain has flops,
+with the chain's inversion. Every chain is compared over at least 64 bits, so
+a chain of another length passes with a chance of 2\ :sup:`-64`. The kit
+has RVT models only, so its models are copied under the LVT and SLVT names.
+
+At the top, ``scan_en`` and ``test_mode`` then fall together with ``rst_n``
+high, at the falling edge before edge 0. A header is sent at each of edges 0
+to 7. The headers at edges 0 to 5 are profile writes that must be dropped. The
+header at edge 6 is a profile write that must be acknowledged with status 1 at
+edge 30, and the one at edge 7 a lookup that must miss at edge 31, because the
+exit reset clears every root. ``res_valid`` must be low at every other edge
+from edge 1 to edge 39. The edges are those of the interface document
+(Citrine-PCL interface, Reset and Test mode), and the test covers case R11 of
+the design review.
+
+A bad copy of the engine netlist, with the scan enable of its first scan flop
+tied low, must fail with bits lost on that flop's chain.
+
+Unknown outputs after reset
+---------------------------
+
+The synthesized netlist of each level is simulated in four states from X,
+with the kit's cell models and the project's SRAM models, whose words start
+unknown. ``rst_n`` is held low across two rising edges, the minimum reset
+length, and released. Every edge after the release is checked. At the top,
+two profiles, then every engine's root, one cut word at each node level, a
+leaf pointer and three buckets of R rules each are written, so that every walk
+reaches written words only, and 48 lookups follow. The engine is configured
+and looked up alike through its own ports. The check fails on any unknown
+value of ``res_valid``, ``res_hit`` or ``scan_out`` at the top, or of
+``match_valid`` or ``match_hit`` at the engine. It also fails when a packet
+has no result, an acknowledgement is not status 1, or the lookups give no hit
+or no miss, since such a run proves little.
+
+A hand-made engine netlist whose valid register has no reset must fail.
+
+SLVT share
+----------
+
+The share is counted over the logic cells of one level, in the DEF of its
+latest stage, or in its synthesized netlist before any DEF exists. Fill,
+decap and tap cells have no logic function and count on neither side. At the
+top the engines are macros and are left out. The limit of 35% at each level
+is the specification's (Citrine-PCL specification, Budgets). A hand-made DEF
+with 4 SLVT cells of 10 must fail.
+
+Utilization
+-----------
+
+Utilization is standard-cell area over the core area less the macro
+footprints. Standard-cell area counts logic, scan, clock tree, buffers and
+taps, and leaves out fill and decap. The core is the bounding box of the
+rows. Every stage of the engine that has a DEF is measured. The base engine
+is planned at about 51%, and the limit of 56% is the one that the final
+revision must keep in the same outline (Citrine-PCL specification,
+Floorplan). A hand-made DEF at 60% must fail.
+
+Clocks
+------
+
+Each routed level is loaded with its netlist and parasitics at SS, TT and FF
+in the functional mode, with propagated clocks. The insertion delay of a
+register is its clock arrival midway between the early and the late derated
+arrival. The figures per corner are the least and greatest insertion delay
+over the registers, and the skew between them. Clock gates and SRAMs are left
+out of both.
+
+Registers on port paths are those that a data input reaches or that reach an
+output, in the functional mode's case analysis. The synchronizer's clear
+pins do not count, because the reset reaches them on a bound that ignores
+clock latency. Each register on a port path must lie within 5% of the period
+(44.4 ps) of the mean insertion delay at every corner, which is the
+sign-off's limit for ASAP7. At the engine this is the sign-off's own clock
+check, so the figures are reported and not judged here. At the top the
+engines are flat, so their registers count in the mean, and a port path that
+ends or starts inside an engine is judged too, which the sign-off leaves out.
+
+The SDC sets no limit on clock-path slew today, so clock-pin slew is not
+measured beyond the sign-off's typical corner. The check fails if any mode's
+SDC of either level gains such a limit (``set_max_transition`` on clocks or
+with ``-clock_path``), until it measures it. A hand-made SDC with such a limit
+must fail.
+
+Channels
+--------
+
+The engines of each row are taken in x order from the top's latest DEF, and
+each channel spans the gap between two neighbours over the row's height. A
+channel must be at most 10 um wide and hold no logic cell (Citrine-PCL
+specification, Floorplan). Tap and fill cells that end the rows cut by the
+engines are counted in the figure and allowed. A hand-made DEF with two
+channels of 12.42 um and a buffer in a third must fail.
+
+Flat timing
+-----------
+
+The top's netlist is read with the engine's netlist, and each engine instance
+takes the engine's parasitics by its path. Each mode is timed with the top's
+SDC, at SS for setup and at FF for hold, and both slacks are reported at both
+corners. The SRAMs take the 10% derate of their typical view, as in each
+level's own constraints. The engine's own reserve on the child-address step
+is held by its own sign-off and is not applied here. The check fails on a
+negative slack, and on any loaded net without parasitics, which shows a
+netlist and parasitics that do not belong together. Slacks are in ps.
+
+Two negative runs must fail. One is a hand-made engine netlist without
+parasitics. The other is the engine's sign-off netlist and parasitics with a
+copy of its SDC at a 300 ps period, which needs the engine's sign-off run.

@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Bad copies of real inputs, on which a check must fail."""
+import argparse
+import re
+import sys
+
+
+def cut_scan_enable(source, target):
+    """Tie the scan enable of the first scan flop low, so that it leaves its chain while shifting."""
+    text = open(source).read()
+    match = re.search(r"^\s*SDFH\w+\s+(\S+)\s*\([^;]*?\.SE\(([^)]*)\)", text, re.M | re.S)
+    if not match:
+        sys.exit(f"check_bad_copy.py: no scan flop with SE in {source}")
+    start, end = match.span(2)
+    open(target, "w").write(text[:start] + "1'b0" + text[end:])
+    print(f"{target}: SE of {match.group(1)} tied low")
+
+
+def shorten_period(source, target, period):
+    text = open(source).read()
+    changed, count = re.subn(r"(create_clock\s+-name\s+clk\s+-period\s+)\S+", rf"\g<1>{period}", text)
+    if count != 1:
+        sys.exit(f"check_bad_copy.py: {count} clk definitions in {source}, not one")
+    open(target, "w").write(changed)
+    print(f"{target}: clk period {period}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period"))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--period")
+    args = parser.parse_args()
+    if args.kind == "cut-scan-enable":
+        cut_scan_enable(args.source, args.target)
+    else:
+        shorten_period(args.source, args.target, args.period)
+
+
+if __name__ == "__main__":
+    main()
