@@ -272,8 +272,10 @@ minimum reset length is two cycles of ``clk`` (``rst_n`` low across at least
 two rising edges). A shorter pulse also resets the whole block, but is not
 specified.
 
-Let edge A be the first rising edge after ``rst_n`` falls. A result due at
-edge A or before is delivered. Every result due after edge A is lost, and
+Let edge A be the first rising edge after ``rst_n`` falls. ``rst_n`` must fall
+at least 700 ps before edge A, because it crosses the die to the result
+register. If it falls later, the result outputs may act as if edge A were
+one edge later. A result due at edge A or before is delivered. Every result due after edge A is lost, and
 ``res_valid`` is low from edge A + 1 until the first result of a packet
 accepted after the reset. Headers are not accepted while ``rst_n`` is low.
 

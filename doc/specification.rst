@@ -90,7 +90,11 @@ Reset
 ``rst_n`` clears the two flops of ``pcl_reset_sync`` asynchronously and is
 released through them. The synchronized reset is then registered three
 times: once for the top logic, twice more on the spine to the engines, whose
-``rst_n`` is synchronous. A fourth register after the engines' reset
+``rst_n`` is synchronous. The ingress valid takes the synchronized reset
+directly, so that no header is taken from the first edge after ``rst_n``
+falls. The result valid must be cleared at that same edge at the east edge
+of the die, which is too far from the west column for one cycle, so a
+second ``pcl_reset_sync`` beside the result register clears it. A fourth register after the engines' reset
 enables the ingress, so that no header is taken while any stage behind it is
 in reset. The resulting timing is given in the interface document.
 

@@ -24,11 +24,22 @@ module citrine_pcl
   logic rst_top_n;
   logic rst_engine_n;
 
+  logic rst_result_n;
+
   pcl_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_sync_n)
+  );
+
+  // a second synchronizer beside the result register in the east column, because the result
+  // valid must be cleared at the first edge after rst_n falls and the die is too wide for the first
+  pcl_reset_sync u_reset_sync_result (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_result_n)
   );
 
   // stage 1
@@ -333,7 +344,7 @@ module citrine_pcl
 
   pcl_egress u_egress (
     .clk           (clk),
-    .rst_sync_n    (rst_sync_n),
+    .rst_sync_n    (rst_result_n),
     .rst_n         (rst_top_n),
     .scan_en       (scan_en),
     .valid         (ingress_valid),
