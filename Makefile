@@ -6,6 +6,7 @@ THREADS ?= 4
 LAYOUT_THREADS ?= $(THREADS)
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR ?= /tmp
+PYTHON_EXE ?= python3
 export BUILD_ROOT := $(abspath build)
 
 include tools/tools.mk
@@ -22,15 +23,20 @@ ENGINE_VIEW_SLOW := $(ENGINE_DIR)/views/$(ENGINE)_ss.lib
 STAMP := python3 scripts/stamp.py
 FLOW_COMMON := flow/common.tcl tools/tools.mk Makefile
 
-.PHONY: all engine top engine-place top-place engine-route-check engine-views images \
-        ci ci-flow check-floorplan equivalence clean-engine clean-top FORCE
+.PHONY: all engine top engine-place top-place top-cts top-route top-gds top-power top-images signoff-top engine-route engine-gds engine-views images \
+        ci ci-flow check-floorplan equivalence signoff-engine clean-engine clean-top FORCE
 
 all: engine top
-engine: engine-place engine-route-check engine-views
-top: top-place
+engine: engine-gds engine-views
+top: top-gds
 engine-place: $(ENGINE_DIR)/place/placed.def
 top-place: $(TOP_DIR)/place/placed.def
-engine-route-check: $(ENGINE_DIR)/route/congestion.rpt
+top-cts: $(TOP_DIR)/cts/cts.odb
+top-route: $(TOP_DIR)/final/final.def
+top-gds: $(TOP_DIR)/final/final.gds
+top-power: $(TOP_DIR)/final/power_sources.toml
+engine-route: $(ENGINE_DIR)/final/final.def
+engine-gds: $(ENGINE_DIR)/final/final.gds
 engine-views: $(ENGINE_VIEW_SLOW)
 
 # layout stage: $(1) design, $(2) stage folder, $(3) script, $(4) input, $(5) output, $(6) further inputs
@@ -54,13 +60,15 @@ $(ENGINE_DIR)/synth/netlist.v: $(ENGINE_DIR)/synth/netlist.inputs
 	@rm -rf $(@D)/stages
 	@$(call synth,$(ENGINE),$(@D),constraints/$(ENGINE)/func.sdc,$(SRAM_LIBS),$(ENGINE_FILES))
 
+# the synchronizer outputs stay as written, so that test_mode held low cuts rst_n off in timing
+TOP_KEEP_NETS := u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n
 $(TOP_DIR)/synth/netlist.inputs: FORCE | $(ENGINE_VIEW_SLOW)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(TOP_FILES) $(ENGINE_VIEW_SLOW) constraints/$(TOP)/func.sdc tools/synth.tcl "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(TOP_FILES) $(ENGINE_VIEW_SLOW) constraints/$(TOP)/func.sdc tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
 $(TOP_DIR)/synth/netlist.v: $(TOP_DIR)/synth/netlist.inputs
 	@echo "[$(TOP)] synthesis"
 	@rm -rf $(@D)/stages
-	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS=u_reset_sync.rst_sync_n $(call synth,$(TOP),$(@D),constraints/$(TOP)/func.sdc,$(SRAM_LIBS) $(ENGINE_VIEW_SLOW),$(TOP_FILES))
+	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),constraints/$(TOP)/func.sdc,$(SRAM_LIBS) $(ENGINE_VIEW_SLOW),$(TOP_FILES))
 
 # engine layout
 $(eval $(call layout_stage,$(ENGINE),floorplan,flow/floorplan_engine.tcl,$(ENGINE_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl))
@@ -69,39 +77,92 @@ $(eval $(call layout_stage,$(ENGINE),scan,flow/scan_swap.tcl,$(ENGINE_DIR)/grid/
 $(eval $(call layout_stage,$(ENGINE),place,flow/global_place.tcl,$(ENGINE_DIR)/scan/swapped.odb,global.odb,))
 $(eval $(call layout_stage,$(ENGINE),scan,flow/scan_stitch.tcl,$(ENGINE_DIR)/place/global.odb,stitched.odb,))
 $(eval $(call layout_stage,$(ENGINE),place,flow/place.tcl,$(ENGINE_DIR)/scan/stitched.odb,placed.odb,))
-$(eval $(call layout_stage,$(ENGINE),route,flow/global_route.tcl,$(ENGINE_DIR)/place/placed.odb,congestion.odb,))
+$(eval $(call layout_stage,$(ENGINE),cts,flow/clock_tree.tcl,$(ENGINE_DIR)/place/placed.odb,cts.odb,flow/checks.tcl flow/reports.tcl))
+$(eval $(call layout_stage,$(ENGINE),route,flow/global_route.tcl,$(ENGINE_DIR)/cts/cts.odb,global.odb,flow/checks.tcl flow/reports.tcl))
+$(eval $(call layout_stage,$(ENGINE),route,flow/detailed_route.tcl,$(ENGINE_DIR)/route/global.odb,routed.odb,))
+$(eval $(call layout_stage,$(ENGINE),final,flow/finish.tcl,$(ENGINE_DIR)/route/routed.odb,final.odb,flow/checks.tcl flow/reports.tcl))
 
-# engine views, a session for each corner
-$(ENGINE_DIR)/views/views.inputs: FORCE | $(ENGINE_DIR)/place/placed.odb
+# engine GDS: the routed DEF with the kit's cell layouts; the SRAMs have none and stay black boxes
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(ENGINE_DIR)/final/final.gds.inputs: FORCE | $(ENGINE_DIR)/final/final.def
+	@$(STAMP) $@ $(ENGINE_DIR)/final/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_CELLS)
+$(ENGINE_DIR)/final/final.gds: $(ENGINE_DIR)/final/final.gds.inputs
+	@echo "[$(ENGINE)] gds"
+	@$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(ENGINE_DIR)/final/final.def \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty '^fakeram_' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; exit 1; }
+
+# engine views of the routed block, a session for each corner
+$(ENGINE_DIR)/views/views.inputs: FORCE | $(ENGINE_DIR)/final/final.odb
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ENGINE_DIR)/place/placed.odb flow/views.tcl $(FLOW_COMMON) flow/$(ENGINE).tcl constraints/$(ENGINE)/func.sdc "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(ENGINE_DIR)/final/final.odb flow/views.tcl $(FLOW_COMMON) flow/$(ENGINE).tcl constraints/$(ENGINE)/func.sdc "tools=$(TOOL_VERSIONS)"
 $(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/views/views.inputs
 	@echo "[$(ENGINE)] views"
 	@for corner in SS TT FF; do \
 	  export DESIGN=$(ENGINE) FLOW_SETTINGS=flow/$(ENGINE).tcl SDC=constraints/$(ENGINE)/func.sdc \
-	    IN=$(ENGINE_DIR)/place/placed.odb OUT_DIR=$(@D) VIEW_CORNER=$$corner && \
+	    IN=$(ENGINE_DIR)/final/final.odb OUT_DIR=$(@D) VIEW_CORNER=$$corner && \
 	  $(call layout,flow/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 
 $(ENGINE_DIR)/place/placed.def: $(ENGINE_DIR)/place/placed.odb
 $(ENGINE_DIR)/scan/stitched.v: $(ENGINE_DIR)/scan/stitched.odb
-$(ENGINE_DIR)/route/congestion.rpt: $(ENGINE_DIR)/route/congestion.odb
+$(ENGINE_DIR)/final/final.def: $(ENGINE_DIR)/final/final.odb
 $(ENGINE_VIEW_SLOW) $(ENGINE_DIR)/views/$(ENGINE)_tt.lib $(ENGINE_DIR)/views/$(ENGINE)_ff.lib: $(ENGINE_DIR)/views/$(ENGINE).lef
 
 # top layout
+TOP_CHECKS := flow/checks.tcl flow/checks_top.tcl flow/reports.tcl flow/reports_top.tcl
 $(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl $(ENGINE_DIR)/views/$(ENGINE).lef))
-$(eval $(call layout_stage,$(TOP),grid,flow/grid.tcl,$(TOP_DIR)/floorplan/floorplan.odb,grid.odb,))
+$(eval $(call layout_stage,$(TOP),grid,flow/grid.tcl,$(TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl))
 $(eval $(call layout_stage,$(TOP),scan,flow/scan_swap.tcl,$(TOP_DIR)/grid/grid.odb,swapped.odb,))
 $(eval $(call layout_stage,$(TOP),place,flow/global_place.tcl,$(TOP_DIR)/scan/swapped.odb,global.odb,))
-$(eval $(call layout_stage,$(TOP),scan,flow/scan_stitch.tcl,$(TOP_DIR)/place/global.odb,stitched.odb,))
-$(eval $(call layout_stage,$(TOP),place,flow/place.tcl,$(TOP_DIR)/scan/stitched.odb,placed.odb,))
+$(eval $(call layout_stage,$(TOP),scan,flow/scan_stitch.tcl,$(TOP_DIR)/place/global.odb,stitched.odb,flow/scan_order_top.tcl))
+$(eval $(call layout_stage,$(TOP),place,flow/place_top.tcl,$(TOP_DIR)/scan/stitched.odb,placed.odb,$(TOP_CHECKS)))
+
+$(eval $(call layout_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(TOP_DIR)/place/placed.odb,cts.odb,$(TOP_CHECKS)))
+$(eval $(call layout_stage,$(TOP),route,flow/global_route_top.tcl,$(TOP_DIR)/cts/cts.odb,global.odb,$(TOP_CHECKS)))
+$(eval $(call layout_stage,$(TOP),route,flow/detailed_route_top.tcl,$(TOP_DIR)/route/global.odb,routed.odb,))
+$(eval $(call layout_stage,$(TOP),final,flow/finish_top.tcl,$(TOP_DIR)/route/routed.odb,final.odb,$(TOP_CHECKS)))
 
 $(TOP_DIR)/place/placed.def: $(TOP_DIR)/place/placed.odb
+$(TOP_DIR)/final/final.def: $(TOP_DIR)/final/final.odb
+
+# top GDS: the routed DEF with the kit's cells and the engine's own GDS; the SRAMs stay black boxes.
+# The reader takes LEF paths from the DEF's folder, so the engine's is given in full.
+TOP_GDS_LEFS := $(GDS_LEFS) $(abspath $(ENGINE_DIR)/views/$(ENGINE).lef)
+TOP_GDS := $(GDS_CELLS) $(ENGINE_DIR)/final/final.gds
+$(TOP_DIR)/final/final.gds.inputs: FORCE | $(TOP_DIR)/final/final.def
+	@$(STAMP) $@ $(TOP_DIR)/final/final.def scripts/merge_gds.py $(TOP_GDS_LEFS) $(TOP_GDS)
+$(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/final.gds.inputs
+	@echo "[$(TOP)] gds"
+	@$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_DIR)/final/final.def \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS)) --empty '^fakeram_' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; exit 1; }
+
+# bump model of the top for the IR drop check: feed points on the M9 straps under each pad
+$(TOP_DIR)/final/power_sources.toml: $(TOP_DIR)/final/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $< --out $@
+
+# pictures of the placed and the final top, drawn by openroad
+top-images: $(TOP_DIR)/place/placed.def $(TOP_DIR)/final/final.def
+	@for stage in place/placed final/final; do \
+	  QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) FLOW_SETTINGS=flow/$(TOP).tcl BUILD_DIR=$(TOP_DIR) IMAGE_DEF=$$stage \
+	    openroad -exit -no_splash -no_init flow/images_top.tcl > $(TOP_DIR)/images.log 2>&1 || { tail -5 $(TOP_DIR)/images.log; exit 1; }; \
+	done
+
+# the engine, then the top from RTL to GDS, then the top's whole sign-off
+signoff-top:
+	$(MAKE) --no-print-directory engine LAYOUT_THREADS=8
+	$(MAKE) --no-print-directory top LAYOUT_THREADS=8
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 
 # pictures, drawn by openroad from the DEFs
-images: $(ENGINE_DIR)/place/placed.def $(ENGINE_DIR)/route/congestion.rpt
+images: $(ENGINE_DIR)/place/placed.def $(ENGINE_DIR)/final/final.def
 	QT_QPA_PLATFORM=offscreen DESIGN=$(ENGINE) FLOW_SETTINGS=flow/$(ENGINE).tcl BUILD_DIR=$(ENGINE_DIR) \
 	  openroad -exit -no_splash -no_init flow/images.tcl > $(ENGINE_DIR)/images.log 2>&1
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ENGINE_DIR) \
+	  openroad -exit -no_splash -no_init flow/images_routed.tcl > $(ENGINE_DIR)/images_routed.log 2>&1
 	test ! -f $(TOP_DIR)/place/placed.def || QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) FLOW_SETTINGS=flow/$(TOP).tcl \
 	  BUILD_DIR=$(TOP_DIR) openroad -exit -no_splash -no_init flow/images.tcl > $(TOP_DIR)/images.log 2>&1
 
@@ -119,6 +180,12 @@ equivalence: $(ENGINE_DIR)/equivalence/result.txt
 ci-flow:
 	$(MAKE) --no-print-directory equivalence LAYOUT_THREADS=8
 ci: ci-flow
+
+# the engine from RTL to GDS and views, then its whole sign-off
+SIGNOFF_JOBS ?= 8
+signoff-engine:
+	$(MAKE) --no-print-directory engine LAYOUT_THREADS=8
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ENGINE)
 
 clean-engine:
 	rm -rf $(ENGINE_DIR)

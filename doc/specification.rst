@@ -155,6 +155,17 @@ static IR drop at TT          top 2.5%, engine 0.5%
 child-address setup slack     at least 150 ps at SS after hold repair
 ============================= ==================================================
 
+The engine's port budgets are the project's own. Its inputs come straight
+from the spine registers of stage 6 beside its south edge, and its outputs
+go to the pair merge of stage 22 in the spine. An input may arrive 180 ps
+after the mean clock arrival: the spine register's clock-to-output at SS
+(about 60 ps), a driver (about 25 ps), up to 150 um of wire (about 45 ps)
+and 50 ps for skew between the levels. An output must arrive 450 ps before
+the next edge, which leaves the top the rest of the cycle for the 16-bit
+priority compare and select of the pair merge and the wire into the spine.
+The minimum input delay is 20 ps, a spine register's clock-to-output at FF.
+In shift mode the budgets are 4 ns, 40% of the period.
+
 The latency of 24 cycles leaves two of the 26 that the packet pipeline
 allows. They are held for a transport stage on the broadcast or the merge,
 should placement show that one is needed.

@@ -93,3 +93,33 @@ proc check_supplies {} {
   }
   puts "supplies: $count supply pins connected"
 }
+
+# a port net of many loads must reach them through a tree of buffers, no net of which drives more than the limit
+proc check_fanout_tree {port limit} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $net]
+  set largest 0
+  set ends 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        incr ends
+      }
+    }
+    set largest [expr {max($largest, $loads)}]
+  }
+  if {$largest > $limit} {
+    error "fanout: a net of the $port tree drives $largest loads, over $limit"
+  }
+  puts "fanout: $port reaches $ends loads through a tree, at most $largest on a net"
+}

@@ -12,12 +12,18 @@ set spine 27.000
 set row_height 0.27
 set site_width 0.054
 set macro_halo 1.080
+# engines stand on a common multiple of the site width and the M5 track pitch, so that
+# their M5 pins land on the top's tracks
+set macro_grid 0.432
+set west_units {u_reset_sync.}
+set east_units {u_egress.res_ u_reset_sync_result.}
 set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef $engine_lef]
 proc macro_libs {corner} {
   return [list $::kit/lib/NLDM/fakeram_256x64.lib $::kit/lib/NLDM/fakeram_256x128.lib \
     $::env(BUILD_ROOT)/pcl_engine/views/pcl_engine_[string tolower $corner].lib]
 }
 set pin_layer M4
+set clock_pin_layer M5
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -34,8 +40,16 @@ set mesh_width 1.600
 set mesh_offset 12.5
 
 # routing
+# the top's long spine nets are taken to run on M4 and above when placement estimates them
 set signal_layers M1-M7
 set clock_layers M4-M7
+set signal_estimate_layer M4
+set long_net_layers M6-M7
+set route_adjustment 0.2
+set route_iterations 64
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # scan
 set scan_chains 16
@@ -43,3 +57,14 @@ set scan_blocks u_engine_%d
 
 # placement
 set place_density 0.50
+set max_fanout 24
+set engine_reset_register {u_broadcast.rst_engine_n$_DFF_P_}
+set top_reset_register {u_ingress.rst_top_n$_DFF_P_}
+set reset_net rst_n
+
+# clock tree and repair
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set setup_margin 10
+set hold_margin 15

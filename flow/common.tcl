@@ -4,6 +4,11 @@ source $::env(FLOW_SETTINGS)
 
 # technology, cells and macros, with one corner's Liberty
 proc read_kit {corner} {
+  read_kit_lefs
+  read_kit_libs $corner
+}
+
+proc read_kit_lefs {} {
   global kit
   read_lef $kit/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
@@ -12,20 +17,37 @@ proc read_kit {corner} {
   foreach lef $::macro_lefs {
     read_lef $lef
   }
+}
+
+# with a scene named, the libraries serve that scene alone
+proc read_kit_libs {corner {scene ""}} {
+  global kit
+  set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt {L R SL} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*] {
-        read_liberty $lib
+        read_liberty {*}$where $lib
       }
     }
   }
   foreach lib [macro_libs $corner] {
-    read_liberty $lib
+    read_liberty {*}$where $lib
   }
 }
 
 proc open_stage {db} {
   read_kit SS
+  read_db $db
+  read_sdc $::env(SDC)
+  source $::kit/setRC.tcl
+}
+
+# setup is repaired at SS and hold at FF, so stages behind the tree load both
+proc open_corners {db} {
+  read_kit_lefs
+  define_corners ss ff
+  read_kit_libs SS ss
+  read_kit_libs FF ff
   read_db $db
   read_sdc $::env(SDC)
   source $::kit/setRC.tcl
@@ -83,4 +105,51 @@ proc bar_cells {} {
 proc routing_setup {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_wire_rc -clock -layer M5
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the nets from each SRAM address select to its pins stay out of hold repair, which pads the
+# legs ahead of the select instead, so that the select-to-pin path keeps its setup slack
+proc address_select_nets {} {
+  set held {}
+  foreach inst [sram_instances fakeram_*] {
+    foreach iterm [$inst getITerms] {
+      if {![string match addr_in* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        dict set held [$net getName] $net
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net NULL
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            set net [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $held]
+}
+
+proc hold_out_address_nets {held} {
+  set nets [address_select_nets]
+  foreach net $nets {
+    $net setDoNotTouch $held
+  }
+  if {$held} {
+    puts "hold: [llength $nets] address select nets held out of repair"
+  }
 }

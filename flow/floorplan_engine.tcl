@@ -29,36 +29,52 @@ set node_height [microns [[[lindex $nodes 0] getMaster] getHeight]]
 set leaf_width [microns [[[lindex $leaves 0] getMaster] getWidth]]
 set leaf_height [microns [[[lindex $leaves 0] getMaster] getHeight]]
 
+# neighbouring SRAMs keep apart by the wide-metal spacing of their M4 obstructions and supply
+# stripes; a stacked pair also leaves its edge pins room, by whole M4 pitches so pins stay on track
 set columns [list [lrange $nodes 0 1] [lrange $nodes 2 3] [lrange $nodes 4 4]]
 set x 0.0
 foreach column $columns channel $node_channels {
   set x [on_sites [expr {$x + $channel}]]
-  set y [expr {$height - [llength $column] * $node_height}]
+  set y [expr {$height - [llength $column] * $node_height - ([llength $column] - 1) * $stack_gap}]
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-    set y [expr {$y + $node_height}]
+    set y [expr {$y + $node_height + $stack_gap}]
   }
   set x [expr {$x + $node_width}]
 }
 
 # the leaf channels share what the node columns leave
-set x [on_sites $x]
+set x [on_sites [expr {$x + $macro_gap}]]
 set leaf_pitch [on_sites $leaf_width]
-set leaf_channel [expr {($width - $x - [llength $leaves] * $leaf_pitch) / ([llength $leaves] / 2)}]
+set back_gap [on_sites [expr {$leaf_pitch - $leaf_width + $macro_gap}]]
+set pairs [expr {[llength $leaves] / 2}]
+set leaf_channel [expr {($width - $x - [llength $leaves] * $leaf_pitch - ($pairs - 1) * $back_gap) / $pairs}]
 set leaf_channel [expr {floor($leaf_channel / $site_width) * $site_width}]
 set y [expr {$height - $leaf_height}]
 foreach {west east} $leaves {
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
   set x [expr {$x + $leaf_pitch + $leaf_channel}]
   place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0 -exact
-  set x [expr {$x + $leaf_pitch}]
+  set x [expr {$x + $leaf_pitch + $back_gap}]
 }
+set x [expr {$x - $back_gap}]
 if {$x > $width + 1e-6} {
   error "floorplan: the SRAM row ends at $x, past the core edge at $width"
 }
 puts "floorplan: leaf channels [format %.3f $leaf_channel] um, row ends [format %.3f [expr {$width - $x}]] um short of the east edge"
 foreach inst [concat $nodes $leaves] {
   $inst setPlacementStatus FIRM
+}
+
+# the mouth of each leaf channel, where its wires turn into the band along the south edge, is
+# filled only partly, so that the turns find tracks
+set leaf_bottom [expr {$height - $leaf_height}]
+foreach {west east} $leaves {
+  set x0 [expr {[microns [[$west getBBox] xMax]] - $mouth_reach}]
+  set x1 [expr {[microns [[$east getBBox] xMin]] + $mouth_reach}]
+  set mouth [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] 0 [dbu $x1] [dbu [expr {$leaf_bottom + $mouth_depth}]]]
+  $mouth setMaxDensity $mouth_density
+  $mouth setSoft
 }
 
 # rows around the SRAMs, then taps

@@ -14,8 +14,9 @@ if {[llength $engines] != 8} {
 }
 set engine_width [microns [[[lindex $engines 0] getMaster] getWidth]]
 set engine_height [microns [[[lindex $engines 0] getMaster] getHeight]]
-set pitch_x [expr {ceil(($engine_width + $engine_channel) / $site_width - 1e-6) * $site_width}]
-set width [expr {$west_column + 3 * $pitch_x + $engine_width + $east_column}]
+set pitch_x [expr {ceil(($engine_width + $engine_channel) / $macro_grid - 1e-6) * $macro_grid}]
+set engine_x [expr {ceil($west_column / $macro_grid - 1e-6) * $macro_grid}]
+set width [expr {$engine_x + 3 * $pitch_x + $engine_width + $east_column}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set height [expr {2 * $engine_height + $spine}]
 set height [expr {ceil($height / 2.16 - 1e-6) * 2.16}]
@@ -29,7 +30,7 @@ foreach inst $engines {
     error "floorplan: no engine number in [$inst getName]"
   }
   set column [expr {$index % 4}]
-  set x [expr {$west_column + $column * $pitch_x}]
+  set x [expr {$engine_x + $column * $pitch_x}]
   if {$index < 4} {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$height - $engine_height}]] -orientation R0 -exact
   } else {
@@ -41,12 +42,42 @@ foreach inst $engines {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 source flow/taps.tcl
 
-# header bus and test inputs on the west edge, results and scan outputs on the east edge
+# regions hold their units' registers; logic follows them, and other cells may join
+proc unit_region {name x0 y0 x1 y1 units} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach unit $units {
+      if {[string match $unit* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    error "floorplan: no cell of $units for the region $name"
+  }
+  puts "floorplan: $count cells in $name"
+}
+
+unit_region west_column 0 0 $west_column $height $west_units
+unit_region east_column [expr {$width - $east_column}] 0 $width $height $east_units
+
+# header bus and test inputs on the west edge, results and scan outputs on the east edge; the
+# control, tag, reset and test pins sit in the middle of the west edge at the spine, with the
+# header data on either side
 set block [ord::get_db_block]
 set west {}
 set east {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
     continue
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
@@ -55,9 +86,12 @@ foreach bterm [$block getBTerms] {
     lappend west [$bterm getName]
   }
 }
+set data [lsort -dictionary [lsearch -all -inline $west hdr_data*]]
+set half [expr {[llength $data] / 2}]
+set west [concat [lrange $data 0 $half-1] [lsort -dictionary [lsearch -all -inline -not $west hdr_data*]] [lrange $data $half end]]
 set track [[ord::get_db_tech] findLayer $pin_layer]
 set pitch [microns [$track getPitch]]
-foreach group [list [lsort -dictionary $west] [lsort -dictionary $east]] edge [list 0 $width] {
+foreach group [list $west [lsort -dictionary $east]] edge [list 0 $width] {
   set step [expr {($height - 4.0) / max(1, [llength $group] - 1)}]
   set step [expr {max($pitch, floor($step / $pitch) * $pitch)}]
   set index 0
@@ -66,6 +100,11 @@ foreach group [list [lsort -dictionary $west] [lsort -dictionary $east]] edge [l
     incr index
   }
 }
+
+# clk enters from the north through the channel between the middle engines, so that the tree
+# reaches both ends of the spine alike
+set clock_x [expr {$engine_x + 1.5 * $pitch_x + $engine_width / 2}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $height] -force_to_die_boundary
 
 check_macros
 close_stage $::env(OUT_DB)

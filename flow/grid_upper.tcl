@@ -8,6 +8,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# the engines' M6 supply pins meet the M7 straps
-define_pdn_grid -name engines -voltage_domains CORE -macro -cells {pcl_engine} -halo {0 0 0 0}
+# the engines' M6 supply pins meet the M7 straps. The core's M5 and M6 straps keep 1 um off the
+# engines, whose abstracts show real shapes in that band, so that no two via arrays meet on one pin.
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells {pcl_engine} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078

@@ -9,6 +9,12 @@ set row_height 0.27
 set site_width 0.054
 set node_channels {6.480 4.860 2.700}
 set macro_halo 0.540
+set macro_gap 0.072
+set stack_gap 0.288
+set mouth_reach 4.0
+set mouth_depth 4.0
+set mouth_density 50
+set steering_blockages 1
 set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef]
 proc macro_libs {corner} {
   return [list $::kit/lib/NLDM/fakeram_256x64.lib $::kit/lib/NLDM/fakeram_256x128.lib]
@@ -30,6 +36,11 @@ set strap_m6 {0.416 5.40 0.513}
 # routing
 set signal_layers M1-M6
 set clock_layers M4-M6
+set route_adjustment 0.2
+set route_iterations 64
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # scan
 set scan_chains 8
@@ -37,6 +48,15 @@ set scan_blocks {}
 
 # placement
 set place_density 0.62
+
+# clock tree and repair
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_limit 40.0
+set setup_margin 10
+set hold_margin 10
+set scan_enable_fanout 96
 
 # targets held by the floorplan check
 set utilization_target 51.0

@@ -7,6 +7,16 @@ routing_setup
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# blockages that only steer the spread go before legalization, which would take them as hard, and
+# a DEF can't hold a blockage that is both soft and partial
+if {[info exists steering_blockages] && $steering_blockages} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # ports, slews and setup
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design

@@ -12,16 +12,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $srams]} {
   set reads {}
   set addresses {}
+  set address_kinds {}
   foreach name [lsort -dictionary $srams] {
     lappend reads {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]/rd_out*]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend addresses {*}[get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/addr_in*]
+      set pins [get_pins -quiet [string map {[ \\[ ] \\]} [$inst getName]]/addr_in*]
+      if {[llength $pins]} {
+        lappend addresses {*}$pins
+        dict lappend address_kinds [[$inst getMaster] getName] {*}$pins
+      }
     }
   }
   report_checks -from $reads -path_delay max -group_path_count 5 -digits 1 > $out/child_read.rpt
   report_checks -to $addresses -path_delay max -group_path_count 5 -digits 1 > $out/child_address.rpt
+  report_checks -to $addresses -path_delay min -group_path_count 5 -digits 1 > $out/address_hold.rpt
+
+  # worst address slacks by SRAM kind; the child step's max delay already keeps its reserve out
+  set address_slacks {}
+  dict for {kind pins} $address_kinds {
+    foreach side {max min} {
+      set worst inf
+      foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin slack_$side])}]
+      }
+      dict set address_slacks $kind,$side $worst
+    }
+  }
 }
 
 set block [ord::get_db_block]
@@ -36,6 +54,10 @@ foreach inst [$block getInsts] {
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  # fill and decap count as free area
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -55,5 +77,11 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
 puts $summary [format "utilization_pct %.1f" $utilization]
+if {[info exists address_slacks]} {
+  dict for {key slack} $address_slacks {
+    lassign [split $key ,] kind side
+    puts $summary [format "address_%s_%s_slack_ps %.1f" [expr {$side eq "max" ? "setup" : "hold"}] $kind $slack]
+  }
+}
 close $summary
 puts "summary: [string map {\n {, }} [string trim [exec cat $out/summary.txt]]]"

@@ -145,24 +145,8 @@ if {$scan_blocks eq ""} {
     lappend chains [lmap inst $group {list [$inst findITerm SI] [$inst findITerm QN]}]
   }
 } else {
-  # chain k passes its share of the top's flops, then chains 2j and 2j+1 of
-  # engine c and of engine c + 4, where c = k / 4 and j = k mod 4
-  set shares [order_flops $flops $scan_chains]
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set column [expr {$chain / 4}]
-    set pair [expr {$chain % 4}]
-    set segments [lmap inst [lindex $shares $chain] {list [$inst findITerm SI] [$inst findITerm QN]}]
-    foreach engine [list $column [expr {$column + 4}]] {
-      set inst [$block findInst [format $scan_blocks $engine]]
-      if {$inst eq "NULL"} {
-        error "scan: no instance [format $scan_blocks $engine]"
-      }
-      foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-        lappend segments [list [$inst findITerm "scan_in\[$index\]"] [$inst findITerm "scan_out\[$index\]"]]
-      }
-    }
-    lappend chains $segments
-  }
+  source flow/scan_order_top.tcl
+  set chains [top_chains $flops]
 }
 
 set report [open $::env(OUT_DIR)/chains.txt w]

@@ -28,8 +28,12 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $inst_name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }

@@ -1,4 +1,4 @@
-# abstract and one corner's timing view of the placed block; one corner a session, so that
+# abstract and one corner's timing view of the routed block; one corner a session, so that
 # no view takes another corner's delays
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
@@ -18,11 +18,15 @@ foreach line $lines {
   }
 }
 close $handle
+set ::clock_tree_built 1
 read_sdc $view_sdc
 
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 set name $::env(DESIGN)
 write_timing_model -library_name ${name}_[string tolower $corner] $::env(OUT_DIR)/${name}_[string tolower $corner].lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$name.lef
+  # the real shapes along the edge stay, so that a level above can reach the pins on their own layer
+  # and the next without meeting a blockage; the inside is closed
+  write_abstract_lef -edge_detail 1.0 $::env(OUT_DIR)/$name.lef
 }

@@ -155,8 +155,10 @@ def main():
         pairs_ok &= west[6] == "FN" and east[6] == "N" and east[2] > west[4]
     check(pairs_ok, "leaf pairs face each other: the west SRAM MY, the east SRAM R0, a channel between")
 
-    # one row against the north edge: each SRAM reaches the edge or sits under one that does
+    # one row against the north edge: each SRAM reaches the edge or sits under one that does,
+    # a stacked pair apart by the settings' gap
     top_edge = y1
+    stack_gap = float(settings.get("stack_gap", 0.0))
     columns = {}
     for sram in srams:
         columns.setdefault(round(sram[2], 3), []).append(sram)
@@ -165,8 +167,8 @@ def main():
         members.sort(key=lambda e: e[3], reverse=True)
         flush &= abs(members[0][5] - top_edge) < 1e-3
         for upper, lower in zip(members, members[1:]):
-            flush &= abs(lower[5] - upper[3]) < 1e-3
-    check(flush, "SRAM row flush with the north edge, columns stacked without gaps")
+            flush &= abs(upper[3] - lower[5] - stack_gap) < 1e-3
+    check(flush, f"SRAM row flush with the north edge, columns stacked {stack_gap:.3f} um apart")
     spans = sorted((e[2], e[4]) for e in srams if abs(e[5] - top_edge) < 1e-3)
     check(all(b[0] >= a[1] - 1e-3 for a, b in zip(spans, spans[1:])), "SRAM columns side by side in one row")
 

@@ -21,7 +21,7 @@ set header_inputs [get_ports hdr_*]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set result_outputs [get_ports res_*]
 set test_outputs [get_ports scan_out*]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n hdr_* scan_en test_mode scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n hdr_* scan_en test_mode scan_in*}]
 set_load 10 [all_outputs]
 
 # port budgets
@@ -37,8 +37,18 @@ set_output_delay {*}$outside -max 355.552 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
 # rst_n
-set_input_delay {*}$outside 0 [get_ports rst_n]
-# rst_n is asserted asynchronously at the synchronizer's clear pins and released through its two flops,
-# so its arrival is bounded by a delay limit and its removal check is left to the synchronizer
-set_max_delay -ignore_clock_latency 400 -from [get_ports rst_n]
+# rst_n falls at least 700 ps before the first edge of a reset (edge A). The ingress valid must be
+# low from edge A, so the pin to the west synchronizer's clear pins (140 ps), its clear to output
+# (up to 20 ps over its clock to output) and the path to the ingress valid (540 ps) share those
+# 700 ps. The result valid must be low from edge A + 1, so the pin to the east synchronizer across
+# the die has the 700 ps, and its output to the result valid one period less the same 20 ps.
+# The pin is asynchronous, so its delay counts from the clock port and not from the tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 700 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 140 -from [get_ports rst_n] -to [get_pins u_reset_sync.stage_*/RESETN]
 set_false_path -hold -from [get_ports rst_n]
+set_max_delay 540 -from [get_cells u_reset_sync.stage_2*] -to [get_cells u_ingress.valid*]
+set_max_delay 868.88 -from [get_cells u_reset_sync_result.stage_2*] -to [get_cells u_egress.res_valid*]
+# With test_mode low each synchronizer output follows its second flop alone. Synthesis builds the
+# bypass mux with a consensus term on rst_n, which case analysis cannot cut, so it is cut here.
+set_false_path -from [get_ports rst_n] -through [get_pins -of_objects [get_nets {u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n}] -filter "direction == output"]

@@ -7,6 +7,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # shift mode holds the scan enable high, so every flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# scan runs in test mode, which holds the synchronizer clear and takes rst_n straight to the internal reset
+set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -15,7 +17,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n hdr_* scan_en test_mode scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk rst_n hdr_* scan_en test_mode scan_in*}]
 set_load 10 [all_outputs]
 
 # port budgets, 40% of the shift period

@@ -14,16 +14,18 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAM macros have a typical view only, so their arcs and checks take 10%
+# the SRAM macros have a typical view only, so their arcs and checks take 10%; a hold check is
+# an early check, so its derate is over 1 to lengthen it like the setup check
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {fakeram_256x64 fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {fakeram_256x64 fakeram_256x128}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {fakeram_256x64 fakeram_256x128}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {fakeram_256x64 fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {fakeram_256x64 fakeram_256x128}]
 
 # port electrical
 set data_inputs [get_ports {rst_n key_valid key_data* cfg_valid cfg_target* cfg_addr* scan_en scan_in*}]
 set data_outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 10 $data_outputs
 
 # port budgets

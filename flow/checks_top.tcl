@@ -1,0 +1,139 @@
+proc engine_pins {name} {
+  set pins {}
+  foreach inst [sram_instances pcl_engine] {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "top: [$inst getName] has no pin $name"
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+# a register and the buffers and inverters behind it
+proc register_tree {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "top: no register $name"
+  }
+  set cells [list $inst]
+  set nets [list [[$inst getFirstOutput] getNet]]
+  set tree $nets
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend cells $load
+        lappend nets [[$load getFirstOutput] getNet]
+        lappend tree [[$load getFirstOutput] getNet]
+      }
+    }
+  }
+  return [list $cells $tree]
+}
+
+# a register that feeds far pins is moved to their middle with the buffers and inverters behind it,
+# and legalized later
+proc central_register {name pins} {
+  lassign [register_tree $name] moved nets
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  foreach inst $moved {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "top: $name and [expr {[llength $moved] - 1}] cells behind it moved to [format %.1f [microns $x]] [format %.1f [microns $y]]"
+}
+
+# a register of many loads must reach them through a tree of buffers, no net of which drives more than the limit
+proc check_register_tree {name limit} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "fanout: no register $name"
+  }
+  set nets [list [[$inst getFirstOutput] getNet]]
+  set largest 0
+  set ends 0
+  set buffers 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend nets [[$load getFirstOutput] getNet]
+        incr buffers
+      } else {
+        incr ends
+      }
+    }
+    set largest [expr {max($largest, $loads)}]
+  }
+  if {$largest > $limit} {
+    error "fanout: a net of the $name tree drives $largest loads, over $limit"
+  }
+  puts "fanout: $name reaches $ends loads through $buffers buffers and inverters, at most $largest on a net"
+}
+
+# every chain ends on a flop of the east column, found back from its scan_out port through buffers
+proc check_chain_ends {chains} {
+  set block [ord::get_db_block]
+  set east_edge [expr {[[$block getDieArea] xMax] - [dbu $::east_column]}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set inst [driver_of $net]
+    while {$inst ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set inst [driver_of [[$inst findITerm A] getNet]]
+    }
+    if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+      error "scan: scan_out\[$chain\] is not driven by a scan flop"
+    }
+    set x [[$inst getBBox] xMin]
+    if {$x < $east_edge} {
+      error "scan: chain $chain ends on [$inst getName] at x [format %.1f [microns $x]], west of the east column"
+    }
+  }
+  puts "scan: $chains chains end in the east column"
+}
+
+
+# the congestion report counts usage against the capacity less the router's reserve; a gcell edge
+# whose usage passes the whole capacity is an overflow that detailed routing cannot mend
+proc check_overflow {report adjustment} {
+  if {![file exists $report]} {
+    puts "route: no gcell edge over its reduced capacity"
+    return
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set edges 0
+  set over 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr edges
+    if {$usage > $capacity / (1.0 - $adjustment)} {
+      incr over
+    }
+  }
+  if {!$edges} {
+    error "route: $report names no gcell edge"
+  }
+  if {$over} {
+    error "route: $over gcell edges overflow their whole capacity, see $report"
+  }
+  puts "route: $edges gcell edges over the reduced capacity, none over the whole"
+}

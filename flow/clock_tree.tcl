@@ -1,0 +1,75 @@
+source flow/common.tcl
+source flow/checks.tcl
+open_corners $::env(IN)
+bar_cells
+routing_setup
+set block [ord::get_db_block]
+
+# the SRAM clock pins stay on the clock net, where the builder gives each a leaf buffer of its own on
+# the register tree; taken off and hung back by hand they came up to 80 ps off the registers, because
+# few nets of the tree run free of the clock gates near the SRAM row
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+# rising clock arrival at SS, midway between early and late, as the port budgets take it
+proc clock_arrival {iterm} {
+  with_output_to_variable text {report_arrival -scene ss -digits 3 [sta_pin $iterm]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising clock at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# each SRAM clock against the registers' mean
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL"} {
+      lappend arrivals [clock_arrival $iterm]
+    }
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts "clock tree: registers at [format %.1f $target] ps on average at SS"
+foreach inst [sram_instances fakeram_*] {
+  set iterm [$inst findITerm clk]
+  set gap [expr {[clock_arrival $iterm] - $target}]
+  puts "clock tree: [$inst getName]/clk on [[$iterm getNet] getName], [format %+.1f $gap] ps from the registers' mean"
+  if {abs($gap) > $sram_clock_limit} {
+    error "clock tree: [$inst getName] is clocked [format %+.1f $gap] ps from the registers, over $sram_clock_limit"
+  }
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at SS; hold at FF, with margin for the flat timing of the top
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+hold_out_address_nets 1
+repair_timing -hold -hold_margin $hold_margin
+hold_out_address_nets 0
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# reports after hold repair
+estimate_parasitics -placement
+source flow/reports.tcl
+report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
+report_clock_skew -digits 1 > $::env(OUT_DIR)/skew.rpt
+report_clock_skew -hold -digits 1 >> $::env(OUT_DIR)/skew.rpt
+check_fanout_tree scan_en $scan_enable_fanout
+close_stage $::env(OUT_DB)

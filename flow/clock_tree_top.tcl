@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/checks_top.tcl
+open_corners $::env(IN)
+bar_cells
+routing_setup
+set_wire_rc -signal -layer $signal_estimate_layer
+set_max_fanout $max_fanout [current_design]
+
+# the tree is balanced to the engines' own insertion delay, which their timing views carry
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
+
+# setup at SS, hold at FF
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+source flow/reports.tcl
+source flow/reports_top.tcl
+report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
+report_clock_skew -digits 1 > $::env(OUT_DIR)/skew.rpt
+report_clock_skew -hold -digits 1 >> $::env(OUT_DIR)/skew.rpt
+check_fanout_tree scan_en $max_fanout
+check_register_tree $top_reset_register $max_fanout
+close_stage $::env(OUT_DB)

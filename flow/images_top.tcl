@@ -1,0 +1,21 @@
+# pictures of one of the top's DEFs, named by IMAGE_DEF (place/placed or final/final)
+set kit $::env(PLATFORM_DIR)
+source $::env(FLOW_SETTINGS)
+set build $::env(BUILD_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $build/$::env(IMAGE_DEF).def
+file mkdir $build/images
+set name [file tail $::env(IMAGE_DEF)]
+
+# the whole die, then cells and macros alone
+save_image -resolution 0.17 $build/images/$name.png
+save_image -resolution 0.17 -display_option {Layers/* false} -display_option {Nets/* false} $build/images/${name}_cells.png
+
+# the middle of the spine up close, where clk and rst_n enter
+save_image -area {560 80 680 121} -resolution 0.02 $build/images/${name}_middle.png
