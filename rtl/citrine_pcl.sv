@@ -22,7 +22,7 @@ module citrine_pcl
   // reset
   logic rst_sync_n;
   logic rst_top_n;
-  logic rst_engine_n;
+  logic [COLUMNS-1:0] rst_engine_n;
 
   logic rst_result_n;
 
@@ -52,7 +52,7 @@ module citrine_pcl
   pcl_ingress u_ingress (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
-    .rst_engine_n (rst_engine_n),
+    .rst_engine_n (&rst_engine_n),
     .hdr_valid    (hdr_valid),
     .hdr_type     (hdr_type),
     .hdr_profile  (hdr_profile),
@@ -142,7 +142,7 @@ module citrine_pcl
 
   pcl_engine u_engine_0 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[0]),
     .key_valid      (column_key_valid[0]),
     .key_data       (column_key[0]),
     .cfg_valid      (engine_cfg_valid[0]),
@@ -161,7 +161,7 @@ module citrine_pcl
 
   pcl_engine u_engine_1 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[1]),
     .key_valid      (column_key_valid[1]),
     .key_data       (column_key[1]),
     .cfg_valid      (engine_cfg_valid[1]),
@@ -180,7 +180,7 @@ module citrine_pcl
 
   pcl_engine u_engine_2 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[2]),
     .key_valid      (column_key_valid[2]),
     .key_data       (column_key[2]),
     .cfg_valid      (engine_cfg_valid[2]),
@@ -199,7 +199,7 @@ module citrine_pcl
 
   pcl_engine u_engine_3 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[3]),
     .key_valid      (column_key_valid[3]),
     .key_data       (column_key[3]),
     .cfg_valid      (engine_cfg_valid[3]),
@@ -218,7 +218,7 @@ module citrine_pcl
 
   pcl_engine u_engine_4 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[0]),
     .key_valid      (column_key_valid[0]),
     .key_data       (column_key[0]),
     .cfg_valid      (engine_cfg_valid[4]),
@@ -237,7 +237,7 @@ module citrine_pcl
 
   pcl_engine u_engine_5 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[1]),
     .key_valid      (column_key_valid[1]),
     .key_data       (column_key[1]),
     .cfg_valid      (engine_cfg_valid[5]),
@@ -256,7 +256,7 @@ module citrine_pcl
 
   pcl_engine u_engine_6 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[2]),
     .key_valid      (column_key_valid[2]),
     .key_data       (column_key[2]),
     .cfg_valid      (engine_cfg_valid[6]),
@@ -275,7 +275,7 @@ module citrine_pcl
 
   pcl_engine u_engine_7 (
     .clk            (clk),
-    .rst_n          (rst_engine_n),
+    .rst_n          (rst_engine_n[3]),
     .key_valid      (column_key_valid[3]),
     .key_data       (column_key[3]),
     .cfg_valid      (engine_cfg_valid[7]),

@@ -9,7 +9,7 @@ module pcl_broadcast
   input  logic [ENGINES-1:0]                  cfg_valid_in,
   input  logic [TARGET_BITS-1:0]              cfg_target_in,
   input  logic [ADDR_BITS-1:0]                cfg_addr_in,
-  output logic                                rst_engine_n,
+  output logic [COLUMNS-1:0]                  rst_engine_n,
   output logic [COLUMNS-1:0]                  key_valid,
   output logic [COLUMNS-1:0][KEY_BITS-1:0]    key_data,
   output logic [ENGINES-1:0]                  cfg_valid,
@@ -17,12 +17,17 @@ module pcl_broadcast
   output logic [COLUMNS-1:0][ADDR_BITS-1:0]   cfg_addr
 );
 
-  // engine reset, two registers along the spine
+  // engine reset, one register on the spine, then one per column beside its two engines
   logic rst_spine_n;
 
   always_ff @(posedge clk) begin
     rst_spine_n <= rst_n;
-    rst_engine_n <= rst_spine_n;
+  end
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_engine_reset
+    always_ff @(posedge clk) begin
+      rst_engine_n[column] <= rst_spine_n;
+    end
   end
 
   // stage 4
