@@ -24,7 +24,7 @@ STAMP := python3 scripts/stamp.py
 FLOW_COMMON := flow/common.tcl tools/tools.mk Makefile
 
 .PHONY: all engine top engine-place top-place top-cts top-route top-gds top-power top-images signoff-top engine-route engine-gds engine-views images \
-        ci ci-flow check-floorplan equivalence signoff-engine clean-engine clean-top FORCE
+        ci ci-flow check-floorplan check-floorplan-negative equivalence signoff-engine clean-engine clean-top FORCE
 
 all: engine top
 engine: engine-gds engine-views
@@ -60,8 +60,9 @@ $(ENGINE_DIR)/synth/netlist.v: $(ENGINE_DIR)/synth/netlist.inputs
 	@rm -rf $(@D)/stages
 	@$(call synth,$(ENGINE),$(@D),constraints/$(ENGINE)/func.sdc,$(SRAM_LIBS),$(ENGINE_FILES))
 
-# the synchronizer outputs stay as written, so that test_mode held low cuts rst_n off in timing
-TOP_KEEP_NETS := u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n
+# the synchronizer outputs stay as written, so that test_mode held low cuts rst_n off in timing,
+# and each synchronizer keeps a clear gate of its own beside it
+TOP_KEEP_NETS := u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n u_reset_sync.clear_n u_reset_sync_result.clear_n
 $(TOP_DIR)/synth/netlist.inputs: FORCE | $(ENGINE_VIEW_SLOW)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(TOP_FILES) $(ENGINE_VIEW_SLOW) constraints/$(TOP)/func.sdc tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
@@ -141,8 +142,8 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/final.gds.inputs
 	  || { tail -5 $(@D)/gds.log; exit 1; }
 
 # bump model of the top for the IR drop check: feed points on the M9 straps under each pad
-$(TOP_DIR)/final/power_sources.toml: $(TOP_DIR)/final/final.def scripts/power_sources.py
-	python3 scripts/power_sources.py --def $< --out $@
+$(TOP_DIR)/final/power_sources.toml: $(TOP_DIR)/final/final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --def $(TOP_DIR)/final/final.def --out $@
 
 # pictures of the placed and the final top, drawn by openroad
 top-images: $(TOP_DIR)/place/placed.def $(TOP_DIR)/final/final.def
@@ -166,10 +167,19 @@ images: $(ENGINE_DIR)/place/placed.def $(ENGINE_DIR)/final/final.def
 	test ! -f $(TOP_DIR)/place/placed.def || QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) FLOW_SETTINGS=flow/$(TOP).tcl \
 	  BUILD_DIR=$(TOP_DIR) openroad -exit -no_splash -no_init flow/images.tcl > $(TOP_DIR)/images.log 2>&1
 
-# checks
-check-floorplan: $(ENGINE_DIR)/place/placed.def
+# checks; utilization is held to its target only once routed, as the tree and repair add cells
+check-floorplan: $(ENGINE_DIR)/place/placed.def $(ENGINE_DIR)/final/final.def
 	python3 scripts/check_floorplan.py --def $(ENGINE_DIR)/place/placed.def --settings flow/$(ENGINE).tcl \
 	  --report $(ENGINE_DIR)/place/report.txt --chains $(ENGINE_DIR)/scan/chains.txt
+	python3 scripts/check_floorplan.py --def $(ENGINE_DIR)/final/final.def --settings flow/$(ENGINE).tcl --routed \
+	  --report $(ENGINE_DIR)/final/floorplan.txt --chains $(ENGINE_DIR)/scan/chains.txt
+
+# the placed engine, short of its tree and repair, must fail the routed target
+check-floorplan-negative: $(ENGINE_DIR)/place/placed.def
+	@python3 scripts/check_floorplan.py --def $(ENGINE_DIR)/place/placed.def --settings flow/$(ENGINE).tcl --routed \
+	  --chains $(ENGINE_DIR)/scan/chains.txt > $(ENGINE_DIR)/place/negative.txt; status=$$?; \
+	  grep "^FAIL" $(ENGINE_DIR)/place/negative.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL routed utilization" $(ENGINE_DIR)/place/negative.txt
 
 $(ENGINE_DIR)/equivalence/result.txt: $(ENGINE_DIR)/scan/stitched.v
 	@echo "[$(ENGINE)] equivalence of the stitched netlist"
@@ -179,7 +189,6 @@ equivalence: $(ENGINE_DIR)/equivalence/result.txt
 # the engine from RTL through stitching, every stage's own checks, then the proof
 ci-flow:
 	$(MAKE) --no-print-directory equivalence LAYOUT_THREADS=8
-ci: ci-flow
 
 # the engine from RTL to GDS and views, then its whole sign-off
 SIGNOFF_JOBS ?= 8
@@ -193,3 +202,6 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 FORCE:
+
+include ci.mk
+include checks.mk

@@ -15,7 +15,8 @@ set macro_halo 1.080
 # engines stand on a common multiple of the site width and the M5 track pitch, so that
 # their M5 pins land on the top's tracks
 set macro_grid 0.432
-set west_units {u_reset_sync.}
+set middle_units {u_reset_sync.}
+set middle_reach 10.0
 set east_units {u_egress.res_ u_reset_sync_result.}
 set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef $engine_lef]
 proc macro_libs {corner} {
@@ -23,7 +24,7 @@ proc macro_libs {corner} {
     $::env(BUILD_ROOT)/pcl_engine/views/pcl_engine_[string tolower $corner].lib]
 }
 set pin_layer M4
-set clock_pin_layer M5
+set middle_pin_layer M5
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R

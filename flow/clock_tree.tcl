@@ -54,7 +54,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup at SS; hold at FF, with margin for the flat timing of the top
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 
 hold_out_address_nets 1

@@ -102,6 +102,15 @@ proc bar_cells {} {
   set_dont_use {*DFFHQx4* *DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7* *DHL* *DLL* ICGx*DC* *SDF* *DFFASRHQN*}
 }
 
+# func holds scan_en at 0, which hides its buffer tree from the design repair; the repair runs with
+# it released, so that the tree meets the slew limit of shift mode too
+proc repair_design_rules {} {
+  unset_case_analysis [get_ports scan_en]
+  set_max_fanout $::scan_enable_fanout [current_design]
+  repair_design -slew_margin $::slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc routing_setup {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_wire_rc -clock -layer M5

@@ -18,7 +18,7 @@ proc on_sites {x} {
 }
 
 # SRAM row along the north edge, west to east: three node columns, each after its logic
-# channel, then four leaf pairs whose pin edges face each other across the slot's channel
+# channel, then the leaf pairs, whose pin edges face each other across the slot's channel
 set nodes [sram_instances fakeram_256x64]
 set leaves [sram_instances fakeram_256x128]
 if {[llength $nodes] != 5 || [llength $leaves] % 2 || ![llength $leaves]} {
@@ -75,6 +75,16 @@ foreach {west east} $leaves {
   set mouth [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] 0 [dbu $x1] [dbu [expr {$leaf_bottom + $mouth_depth}]]]
   $mouth setMaxDensity $mouth_density
   $mouth setSoft
+}
+
+# the leaf channels above their mouths are held near the density they route at, so that node logic
+# pushed out of the node channels spreads under level 5 rather than into the leaf channels
+foreach {west east} $leaves {
+  set x0 [microns [[$west getBBox] xMax]]
+  set x1 [microns [[$east getBBox] xMin]]
+  set body [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu [expr {$leaf_bottom + $mouth_depth}]] [dbu $x1] [dbu $height]]
+  $body setMaxDensity $channel_density
+  $body setSoft
 }
 
 # rows around the SRAMs, then taps

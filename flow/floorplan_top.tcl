@@ -67,17 +67,19 @@ proc unit_region {name x0 y0 x1 y1 units} {
   puts "floorplan: $count cells in $name"
 }
 
-unit_region west_column 0 0 $west_column $height $west_units
+set middle_x [expr {$engine_x + 1.5 * $pitch_x + $engine_width / 2}]
+set spine_y1 [expr {$height - $engine_height}]
+unit_region reset_middle [expr {$middle_x - $middle_reach}] [expr {$spine_y1 - $middle_reach}] [expr {$middle_x + $middle_reach}] $spine_y1 $middle_units
 unit_region east_column [expr {$width - $east_column}] 0 $width $height $east_units
 
 # header bus and test inputs on the west edge, results and scan outputs on the east edge; the
-# control, tag, reset and test pins sit in the middle of the west edge at the spine, with the
-# header data on either side
+# control, tag and test pins sit in the middle of the west edge at the spine, with the header
+# data on either side
 set block [ord::get_db_block]
 set west {}
 set east {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk rst_n}} {
     continue
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
@@ -101,10 +103,12 @@ foreach group [list $west [lsort -dictionary $east]] edge [list 0 $width] {
   }
 }
 
-# clk enters from the north through the channel between the middle engines, so that the tree
-# reaches both ends of the spine alike
-set clock_x [expr {$engine_x + 1.5 * $pitch_x + $engine_width / 2}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x $height] -force_to_die_boundary
+# clk and rst_n enter from the north through the channel between the middle engines, and the
+# first synchronizer stands at the channel's mouth, so that the clock tree, the ingress valid's
+# reset and the second synchronizer's clear reach both ends of the spine alike
+foreach name {clk rst_n} offset {0 1.0} {
+  place_pin -pin_name $name -layer $middle_pin_layer -location [list [expr {$middle_x + $offset}] $height] -force_to_die_boundary
+}
 
 check_macros
 close_stage $::env(OUT_DB)

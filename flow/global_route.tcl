@@ -13,7 +13,7 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 
 # timing on the global routes, then the routes of what moved
 estimate_parasitics -global_routing
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin $setup_margin
 hold_out_address_nets 1
 repair_timing -hold -hold_margin $hold_margin

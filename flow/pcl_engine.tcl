@@ -1,19 +1,20 @@
 # pcl_engine layout settings, by stage
 
 # floorplan
-# 320 rows of 0.27 um by 5270 sites of 0.054 um (284.58 x 86.40 um); the height is a multiple of
+# 320 rows of 0.27 um by 5175 sites of 0.054 um (279.45 x 86.40 um); the height is a multiple of
 # both the row and the M4 track pitch, so that SRAMs flush with the north edge keep their pins on track
 set core_rows 320
-set core_sites 5270
+set core_sites 5175
 set row_height 0.27
 set site_width 0.054
-set node_channels {6.480 4.860 2.700}
+set node_channels {3.240 2.970 2.700}
 set macro_halo 0.540
 set macro_gap 0.072
 set stack_gap 0.288
 set mouth_reach 4.0
 set mouth_depth 4.0
 set mouth_density 50
+set channel_density 70
 set steering_blockages 1
 set macro_lefs [list $kit/lef/fakeram_256x64.lef $kit/lef/fakeram_256x128.lef]
 proc macro_libs {corner} {
@@ -57,8 +58,12 @@ set sram_clock_limit 40.0
 set setup_margin 10
 set hold_margin 10
 set scan_enable_fanout 96
+# percent, for the extracted wires of the scan enable tree, which came out up to 5% slower than estimated
+set slew_margin 10
 
-# targets held by the floorplan check
+# targets held by the floorplan check on the routed engine; the final revision adds about 8% cells
+# in the same outline, so the base may not route above 56 / 1.08 = 51.85%
 set utilization_target 51.0
+set utilization_tolerance 1.5
 set utilization_limit 56.0
-set utilization_tolerance 5.0
+set utilization_growth 8.0

@@ -19,7 +19,7 @@ if {[info exists steering_blockages] && $steering_blockages} {
 
 # ports, slews and setup
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-repair_design
+repair_design_rules
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose

@@ -12,8 +12,8 @@ global_placement -timing_driven -density $place_density
 # the engines' reset register between the two rows' middle engines, so that its tree is even
 central_register $engine_reset_register [engine_pins rst_n]
 
-# rst_n crosses the die to the east synchronizer, and the engines' reset reaches both ends of the
-# spine within a period, so they take the upper layers
+# rst_n reaches the east synchronizer, and the engines' reset both ends of the spine, within a
+# period, so they take the upper layers
 set long_nets [list [get_nets $reset_net]]
 foreach net [lindex [register_tree $engine_reset_register] 1] {
   lappend long_nets [get_nets [$net getName]]

@@ -38,10 +38,10 @@ set_output_delay {*}$outside -min 0 $test_outputs
 
 # rst_n
 # rst_n falls at least 700 ps before the first edge of a reset (edge A). The ingress valid must be
-# low from edge A, so the pin to the west synchronizer's clear pins (140 ps), its clear to output
+# low from edge A, so the pin to the first synchronizer's clear pins (140 ps), its clear to output
 # (up to 20 ps over its clock to output) and the path to the ingress valid (540 ps) share those
-# 700 ps. The result valid must be low from edge A + 1, so the pin to the east synchronizer across
-# the die has the 700 ps, and its output to the result valid one period less the same 20 ps.
+# 700 ps. The result valid must be low from edge A + 1, so the pin to the second synchronizer in
+# the east column has the 700 ps, and its output to the result valid one period less the same 20 ps.
 # The pin is asynchronous, so its delay counts from the clock port and not from the tree.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 700 -from [get_ports rst_n]
