@@ -111,3 +111,27 @@ the run records.
        last accepted low half, and rejects a high half that does not match
        it (status 4). The record is cleared by reset and by every high half.
      - bench runs ``pairing`` and ``reset``
+   * - S2
+     - The first synthesis gave about 7,000 cells per engine at R = 4
+       against 22,000 planned, so the planned outline of 240 by 90 um would
+       have been mostly empty.
+     - medium
+     - R is set to 6, the allowed value nearest the plan, and the outline is
+       derived from the synthesized engine (136 SRAMs in the block).
+     - run 01 (rules per bucket) and the routed engine's utilization
+   * - S3
+     - With one synchronizer in the west column, the result valid in the
+       east column could not be cleared at the first edge after ``rst_n``
+       falls: the wire across the die took 550 to 600 ps.
+     - medium
+     - A second synchronizer stands beside the result register, and
+       ``rst_n`` must fall 700 ps before the edge it is counted at.
+     - top placement run records, bench run ``reset``
+   * - S4
+     - With ``clk`` on the west edge, the top's clock tree reached 890 ps of
+       insertion at the east end, and one register drove all eight engine
+       resets across the die (21.8 ps short at sign-off).
+     - medium
+     - ``clk`` and ``rst_n`` enter from the north edge in the middle
+       channel, and each engine column has its own reset register.
+     - top timing sign-off

@@ -180,16 +180,29 @@ least 150 ps of this stage unused.
 Floorplan
 ---------
 
-The top is a rectangle of about 1,030 by 200 um. A west column holds the
-ingress, key builder, configuration decoder and reset synchronizer, with the
-header bus spread along the west edge. The eight engines stand in two rows
-of four: engines 0 to 3 in the north row from west to east, placed as drawn
-(R0), and engines 4 to 7 in the south row, mirrored about the x axis (MX).
-Every engine's port edge therefore faces a horizontal spine between the
-rows, which holds the broadcast registers, the tag line and the pair merges.
-An east column holds the final merge and the result registers, with the
-result bus on the east edge. Channels between neighbouring engines are plain
-and at most 10 um wide. Data flows west to east along the spine.
+The top is a rectangle of 1,207.6 by 200.88 um. The eight engines stand in
+two rows of four: engines 0 to 3 in the north row from west to east, placed
+as drawn (R0), and engines 4 to 7 in the south row, mirrored about the x
+axis (MX). Every engine's port edge therefore faces a horizontal spine
+between the rows, which holds the broadcast registers, the tag line and the
+pair merges. Data flows west to east along the spine. The header bus is
+spread along the west edge, and a west column holds the ingress registers.
+The key builder and the configuration decoder stand at the west end of the
+spine, because a west column holding them as well needed 2,652 nets across
+its edge against 1,120 routing tracks. An east column holds the final merge
+and the result registers, with the result bus on the east edge. Channels
+between neighbouring engines are plain and 5.7 um wide, within the 10 um
+allowed.
+
+``clk`` and ``rst_n`` enter from the north edge, in the channel between
+engines 1 and 2, and the first reset synchronizer stands in the middle of
+the spine. From the west edge the clock tree reached 600 to 890 ps of
+insertion, against 361 to 631 ps from the middle, and the synchronized reset
+could not reach both ends of the spine within a cycle. The second
+synchronizer stands beside the result register in the east column.
+
+The top grew from the planned 1,030 um because each engine carries 17
+SRAMs at R = 6.
 
 An engine is about 240 by 90 um, with all its ports on its own south edge,
 inputs toward the west end and outputs toward the east end. Its 17 SRAMs

@@ -1,0 +1,144 @@
+Citrine-PCL verification
+========================
+
+Testbench
+---------
+
+The testbench ``citrine_pcl_tb`` places ``citrine_pcl`` once as ``dut`` and
+drives the header bus with a packet or an idle cycle in every clock cycle.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The clock period is
+taken from ``+period_ns`` (0.88888 by default), and every run starts with a
+power-on reset. A run is chosen with ``+test=NAME`` and ``+seed=N``. It ends
+with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and a non-zero
+exit, and a watchdog ends it after 40,000 cycles.
+
+The bench holds a transaction-level model of the block, written from the
+interface document: the profile table, the root registers, the node and rule
+memories, the low half held in each engine and the record of the last low
+half. Each accepted packet is applied to the model in arrival order, and its
+result is expected at the 24th rising edge after its header. Inputs are
+driven and outputs sampled at the falling edge. From the first reset on,
+``res_valid``, ``res_hit``, ``res_tag``, ``res_index`` and ``res_action`` are
+compared with the model in every cycle, so a missing, late, extra or wrong
+result fails. While ``res_valid`` is low the other result outputs must be 0,
+and an unknown value on any of them fails. ``scan_out`` is not compared,
+because the chains that the layout stitches drive it.
+
+SRAM contents are undefined at power-up, so the stimulus writes a node word
+or a leaf pointer only when every child it can reach has been written, and
+points to a bucket only when all R of its slots hold a rule. A lookup that
+would read an unwritten word stops the run as a bench error. The words of an
+engine are drawn within one small window of addresses that all its levels
+and buckets share, so that trees grow deep and a write that reaches a wrong
+target meets a live word. Rules are drawn around a few flows so that lookups
+hit, and every ignored field of a packet carries random bits.
+
+A reset follows the interface document. Results due after edge A are
+removed from the expected ones, headers from edge A to edge 5 after the
+release must give no result, a lookup at edge 6 may give its result or none,
+and every header from edge 7 on must be taken. No SRAM write is sent within
+24 cycles before a reset, because whether such a write lands is not defined.
+
+The Python model in ``model/citrine_pcl_model.py`` describes both levels, and
+the top uses the engine's walk and rule compare. ``model/gen_vectors.py``
+draws a random stream of configuration and lookup packets under the same
+rules and writes it, with the model's result for every packet, to
+``tests/cases/random_stream.hex``. The first line of that file names the
+script and seed that made it, and every other line is one cycle of 78
+hexadecimal digits, most significant first. The ``vectors`` run drives the
+stream, checks the design against these results, and fails wherever the
+bench's own model disagrees with them.
+
+====== ===========================================================
+Digits Content
+====== ===========================================================
+1      {end of stream, ``hdr_valid``, ``hdr_type``, ``res_hit``}
+1      ``hdr_profile``
+4      ``hdr_tag``
+64     ``hdr_data``
+4      ``res_index``
+4      ``res_action``
+====== ===========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Run
+     - Checks
+     - Review case
+   * - ``+test=random +seed=1``
+     - 10,000 cycles of random trees, rules and profiles written between
+       lookups, with overwrites, unpaired high halves, reserved words and
+       missing targets mixed in.
+     - R1
+   * - ``+test=vectors``
+     - The stream and results of the Python model.
+     -
+   * - ``+test=overwrite``
+     - A live root, node word or rule on the path of a lookup is rewritten,
+       or its valid bit is cleared or set, with lookups before and after.
+     - R1
+   * - ``+test=atomic``
+     - A rule is replaced while a lookup runs in every cycle before, between
+       and after its two halves. The keys are chosen so that a mix of old and
+       new halves gives a wrong result.
+     - R3
+   * - ``+test=back_to_back``
+     - A write to the root, a node level or a rule on the path of a lookup,
+       with that lookup in the cycle before and the cycle after. A profile
+       write between lookups that use the profile.
+     - R4
+   * - ``+test=reserved``
+     - Root and node words with format 3, field 6 or 7, a width of 9 to 15,
+       or one of bits 22 to 63 set are refused with status 3, and a lookup
+       through the node in the next cycle sees the old word. Set bits in
+       [127:64] of a node write are ignored.
+     - R8
+   * - ``+test=ties``
+     - Every pair of engines, and every pair of slots in a bucket, at one
+       priority above the rest. The lower engine or slot must win.
+     - R9
+   * - ``+test=reset``
+     - Eight resets in traffic that follows random configuration, six of the
+       minimum two cycles and two of five, with the fall and the rise on
+       either side of a clock edge and a header at every edge from A to 7.
+       A low half, a reset and then its high half, which is refused with
+       status 4. Trees and rules are kept through the reset.
+     - R10, S1
+   * - ``+test=compare``
+     - For each slot, a rule in every engine that matches one key exactly,
+       then lookups with each address and protocol bit of the key changed,
+       which must all miss, and keys on and just beyond each port bound.
+       Then the same rule with no prefix and no protocol mask in one engine
+       at a time, which must match every changed key.
+     -
+   * - ``+test=targets``
+     - Status 2 for units 2 and 3 with every target code, for engine targets
+       6 to 15 and 16 + 2R to 31, and for profile addresses 8 to 255. Each
+       carries a word that would change a later lookup if it were written.
+       The engine and target fields are ignored for the profile table.
+     -
+   * - ``+test=pairing``
+     - Two low halves and then the high half of the first or of the second,
+       a lone high half, a repeated high half, a high half for another
+       engine, slot or bucket, and a low half in another engine. A rejected
+       low half, a missing target, node and profile writes between the halves
+       leave the record as it is. Refused high halves write nothing.
+     - S1
+   * - ``+test=workload``
+     - 3,000 lookups, one per cycle. The run prints the results per 1,000
+       cycles in steady state and the latency, and gives the activity for
+       power.
+     -
+
+Each run also checks that it did what it is for, with a least number of
+results and hits, and of the statuses or resets that it is about. At this
+revision all twelve runs pass in the sign-off's simulator and in four-state
+simulation, and together take 0.8 s of simulation. The workload run measures
+1,000 results in 1,000 cycles of steady state and a latency of 24 cycles.
+
+Test mode, scan shift and a reset pulse shorter than two cycles are not
+exercised by the bench. The release of ``rst_n`` always falls clear of a
+clock edge in simulation, so the case where the header at edge 6 is dropped
+is allowed by the checks but never occurs.
