@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are
+setup at SS, hold is the worst hold slack at FF where the clock tree exists
+(ideal clocks before it), overflow is global-route overflow in tracks, and
+area is standard-cell area without fill.
+
+==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
+Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)    Record
+==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
+01   pcl_engine  synthesis      -251.4    -19,166    n/a       n/a       n/a   1,191 (cells) r01_rules_per_bucket
+02   pcl_engine  placement      +18.9     0          +38.7     7 edges   n/a   1,692         r02_engine_placement
+03   pcl_engine  sign-off       +37.1     0          +16.0     19 edges  0     1,904.5       r03_engine_route
+04   citrine_pcl final (36)     -2.5      -7.0       +18.9     0         9     3,744.7       r04_top_route
+==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
+
+Overflow at the engine counts gcell edges with one track over the reduced
+capacity that global routing keeps in reserve; none is over the full
+capacity. Area of run 01 is the standard-cell area after synthesis.
+
+Pictures: ``engine_congestion.png`` (run 02), ``engine_routed.png`` (run
+03) and ``top_final.png`` (run 04).
