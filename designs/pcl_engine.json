@@ -37,16 +37,28 @@
       "rtl/pcl_merge.sv",
       "rtl/pcl_egress.sv",
       "rtl/citrine_pcl.sv",
+      "tb/pcl_bench_pkg.sv",
       "tb/citrine_pcl_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/random_stream.hex"
     ],
     "seconds": 40,
     "instance": "dut.u_engine_0",
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=vectors",
+      "+test=overwrite",
+      "+test=atomic",
+      "+test=back_to_back",
+      "+test=reserved",
+      "+test=ties",
+      "+test=compare",
+      "+test=reset",
+      "+test=targets",
+      "+test=pairing",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

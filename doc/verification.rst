@@ -33,8 +33,10 @@ and buckets share, so that trees grow deep and a write that reaches a wrong
 target meets a live word. Rules are drawn around a few flows so that lookups
 hit, and every ignored field of a packet carries random bits.
 
-A reset follows the interface document. Results due after edge A are
-removed from the expected ones, headers from edge A to edge 5 after the
+A reset follows the interface document. In three resets of four ``rst_n``
+falls at least 700 ps ahead of edge A, and results due after edge A are
+removed from the expected ones. In the others it falls later, and the result
+due at edge A + 1 may come or not. Headers from edge A to edge 5 after the
 release must give no result, a lookup at edge 6 may give its result or none,
 and every header from edge 7 on must be taken. No SRAM write is sent within
 24 cycles before a reset, because whether such a write lands is not defined.
@@ -101,10 +103,10 @@ Digits Content
      - R9
    * - ``+test=reset``
      - Eight resets in traffic that follows random configuration, six of the
-       minimum two cycles and two of five, with the fall and the rise on
-       either side of a clock edge and a header at every edge from A to 7.
-       A low half, a reset and then its high half, which is refused with
-       status 4. Trees and rules are kept through the reset.
+       minimum two cycles and two of five, with a header at every edge from
+       A to 7. Lookups after the reset show that roots and profiles were
+       cleared and that trees and rules were kept. A low half, a reset and
+       then its high half, which is refused with status 4.
      - R10, S1
    * - ``+test=compare``
      - For each slot, a rule in every engine that matches one key exactly,
@@ -132,13 +134,14 @@ Digits Content
        power.
      -
 
-Each run also checks that it did what it is for, with a least number of
+Each run also checks that it did what it is for, with a minimum number of
 results and hits, and of the statuses or resets that it is about. At this
 revision all twelve runs pass in the sign-off's simulator and in four-state
-simulation, and together take 0.8 s of simulation. The workload run measures
+simulation, and together take 0.99 s of simulation. The workload run measures
 1,000 results in 1,000 cycles of steady state and a latency of 24 cycles.
 
 Test mode, scan shift and a reset pulse shorter than two cycles are not
-exercised by the bench. The release of ``rst_n`` always falls clear of a
-clock edge in simulation, so the case where the header at edge 6 is dropped
-is allowed by the checks but never occurs.
+exercised by the bench, and neither is a configuration write in flight at a
+reset. The RTL has no delays, so the header at edge 6 is always taken and a
+late fall of ``rst_n`` never delays the result side. The checks allow both
+outcomes, but only one of each is seen.
