@@ -9,8 +9,8 @@ CI_OUT := build/signoff/ci
 ci: ci-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
-	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(ENGINE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(ENGINE)
 
 ci-early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/synth/netlist.v
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_DIR)/place/placed.def --out $(CI_OUT)/$(ENGINE)_early

@@ -46,7 +46,8 @@ result is driven from a register, so that it is seen at the 24th rising edge
 after the sampling edge, with ``res_valid`` high for that one cycle. Every
 accepted packet gives exactly one result, and results leave in the order in
 which packets arrived. A stream of one packet per cycle gives one result per
-cycle.
+cycle. While ``res_valid`` is low, ``res_hit``, ``res_tag``, ``res_index`` and
+``res_action`` are 0.
 
 Key
 ---
@@ -284,6 +285,9 @@ sampled at edges 0 to 5 are dropped with no result. A header at edge 6 is
 accepted if the synchronizer resolved the release at edge 0, and may be
 dropped with no result if ``rst_n`` rose inside the synchronizer's recovery
 window. Every header from edge 7 on is accepted.
+
+A configuration packet sampled in the 24 cycles up to edge A gets no
+acknowledgement, and its write may or may not take effect.
 
 A reset clears the profile table, every engine's root register, the record
 of the last low half, and every valid bit. SRAM contents, and the low half
