@@ -21,3 +21,10 @@ ci-early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/synth/netlist.v
 ci-floorplan: $(ENGINE_DIR)/place/placed.def
 	python3 scripts/check_floorplan.py --def $(ENGINE_DIR)/place/placed.def --settings flow/$(ENGINE).tcl \
 	  --report $(ENGINE_DIR)/place/report.txt --chains $(ENGINE_DIR)/scan/chains.txt
+
+# every level rebuilt to GDS and signed off, engine first, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory signoff-engine
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory checks

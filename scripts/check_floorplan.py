@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Hold a placed engine DEF and the flow's settings to the floorplan and scan targets.
+"""Hold an engine DEF and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py --def PLACED.def --settings flow/pcl_engine.tcl --chains CHAINS.txt [--report FILE]
+Usage: check_floorplan.py --def ENGINE.def --settings flow/pcl_engine.tcl --chains CHAINS.txt [--routed] [--report FILE]
 
-Checks: utilization near its target and under its limit, SRAM keep-outs, every port on the
-south edge with inputs west of outputs, SRAM orientation and the leaf pairs' facing pin edges,
-the SRAM row flush with the north edge, scan chains balanced within one flop and covering
-every scan flop, and no signal or grid layer above M6. Exits 1 on any failure.
+A placed DEF is held to the utilization limit alone, because the clock tree and repair still add
+cells; a routed one (--routed) also to the target. Exits 1 on any failure.
 """
 import argparse
 import glob
@@ -93,6 +91,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--routed", action="store_true")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -111,6 +110,8 @@ def main():
     srams = []
     cells = []
     for name, master, x, y, orient in design["components"]:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         if master not in sizes:
             failures.append(f"{name}: no size for {master}")
             continue
@@ -128,9 +129,15 @@ def main():
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
     limit = float(settings["utilization_limit"])
-    check(abs(utilization - target) <= tolerance and utilization <= limit,
-          f"utilization {utilization:.1f}% (target {target:g} +- {tolerance:g}, limit {limit:g}); "
-          f"cells {cell_area:.1f} um2 over {core - macro_area:.1f} um2 free of {core:.1f} um2")
+    growth = float(settings["utilization_growth"])
+    area = f"cells {cell_area:.1f} um2 over {core - macro_area:.1f} um2 free of {core:.1f} um2"
+    if args.routed:
+        check(abs(utilization - target) <= tolerance,
+              f"routed utilization {utilization:.2f}% (target {target:g} +- {tolerance:g}); {area}")
+        final = utilization * (1 + growth / 100)
+        check(final <= limit, f"{final:.2f}% with {growth:g}% more cells in this outline (limit {limit:g})")
+    else:
+        check(utilization <= limit, f"placed utilization {utilization:.2f}% (limit {limit:g}); {area}")
 
     # SRAM count, orientation, keep-outs
     nodes = sorted((e for e in srams if e[1] == "fakeram_256x64"), key=lambda e: (e[2], e[3]))
