@@ -204,7 +204,7 @@ synchronizer stands beside the result register in the east column.
 The top grew from the planned 1,030 um because each engine carries 17
 SRAMs at R = 6.
 
-An engine is about 240 by 90 um, with all its ports on its own south edge,
+An engine is 279.45 by 86.40 um, with all its ports on its own south edge,
 inputs toward the west end and outputs toward the east end. Its 17 SRAMs
 stand upright in one row against the north edge, flush with the core
 boundary. From west to east there are three node columns (levels 1 and 2
@@ -223,6 +223,18 @@ standard-cell area (logic, scan, clock tree, buffers and taps, without fill
 or decap) over the core area less the macro footprints. The base engine
 routes at about 51% in its outline, and the final engine must route in the
 same outline at no more than 56%.
+
+The outline is derived from the routed base engine. The height is the 84 um
+leaf SRAM, a 2.4 um band and nothing more, 86.40 um, a multiple of both the
+row height (0.27 um) and the M4 pitch, so that the SRAMs flush with the north
+edge keep their pins on track. The SRAMs take 20,365 um2. A first outline of
+284.58 um routed 1,904.5 um2 of cells at 45.1%, which gives a width of
+(1,904.5 / 0.51 + 20,365) / 86.40 = 278.9 um for 51%. The narrower outline
+added 2 to 4% of hold buffers, so the width is 5,175 sites, 279.45 um, where
+the engine routes at 51.6% (1,948.7 um2). The final revision's 8% more cells
+would bring it to 55.7%, within the 56% allowed. The width comes out of the
+node channels, now 3.24, 2.97 and 2.70 um, while the leaf channels keep
+3.13 um because they hold the routing hot spots.
 
 Power
 -----
