@@ -225,7 +225,7 @@ routes at about 51% in its outline, and the final engine must route in the
 same outline at no more than 56%.
 
 The outline is derived from the routed base engine. The height is the 84 um
-leaf SRAM, a 2.4 um band and nothing more, 86.40 um, a multiple of both the
+leaf SRAM and a 2.4 um band, 86.40 um, a multiple of both the
 row height (0.27 um) and the M4 pitch, so that the SRAMs flush with the north
 edge keep their pins on track. The SRAMs take 20,365 um2. A first outline of
 284.58 um routed 1,904.5 um2 of cells at 45.1%, which gives a width of
