@@ -6,7 +6,8 @@ Testbench
 
 The testbench ``citrine_pcl_tb`` places ``citrine_pcl`` once as ``dut`` and
 drives the header bus with a packet or an idle cycle in every clock cycle.
-``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. The clock period is
+``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is raised only
+in the ``reset`` run. The clock period is
 taken from ``+period_ns`` (0.88888 by default), and every run starts with a
 power-on reset. A run is chosen with ``+test=NAME`` and ``+seed=N``. It ends
 with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and a non-zero
@@ -106,14 +107,27 @@ Digits Content
        minimum two cycles and two of five, with a header at every edge from
        A to 7. Lookups after the reset show that roots and profiles were
        cleared and that trees and rules were kept. A low half, a reset and
-       then its high half, which is refused with status 4.
+       then its high half, which is refused with status 4. Then 200 cycles
+       of traffic with ``test_mode`` high and ``scan_en`` low, which must
+       run as in functional mode, and a ninth reset during which
+       ``test_mode`` falls while ``rst_n`` is low.
      - R10, S1
    * - ``+test=compare``
      - For each slot, a rule in every engine that matches one key exactly,
        then lookups with each address and protocol bit of the key changed,
        which must all miss, and keys on and just beyond each port bound.
        Then the same rule with no prefix and no protocol mask in one engine
-       at a time, which must match every changed key.
+       at a time, which must match every changed key. Throughout, every
+       word of node levels 1 to 5 is a leaf pointer to a decoy bucket whose
+       rules match any key at priority 0xffff, so a walk that ends at the
+       root and still reads a later level shows. Last, each engine in turn
+       has a root cut of width 8 on eight live bits of a field. The level 1
+       words at an odd parity of the cut point to one bucket, and the others
+       lead through width-0 cuts to a one-bit cut at level 5, so that a mask
+       bit lost at the root changes the bucket. The level 5 cut takes each
+       of fields 1 to 5 in turn, with 16 random keys each, and is then
+       replaced by a leaf pointer, so that walks that read it are mixed
+       with walks that end at level 1.
      -
    * - ``+test=targets``
      - Status 2 for units 2 and 3 with every target code, for engine targets
@@ -137,11 +151,55 @@ Digits Content
 Each run also checks that it did what it is for, with a minimum number of
 results and hits, and of the statuses or resets that it is about. At this
 revision all twelve runs pass in the sign-off's simulator and in four-state
-simulation, and together take 0.99 s of simulation. The workload run measures
+simulation, and together take 1.17 s of simulation. The workload run measures
 1,000 results in 1,000 cycles of steady state and a latency of 24 cycles.
 
-Test mode, scan shift and a reset pulse shorter than two cycles are not
-exercised by the bench, and neither is a configuration write in flight at a
-reset. The RTL has no delays, so the header at edge 6 is always taken and a
-late fall of ``rst_n`` never delays the result side. The checks allow both
-outcomes, but only one of each is seen.
+Scan shift and a reset pulse shorter than two cycles are not exercised by
+the bench, and neither is a configuration write in flight at a reset. Test
+mode is entered with ``rst_n`` high and left during a reset, never released
+on its own. The RTL has no delays, so the header at edge 6 is always taken
+and a late fall of ``rst_n`` never delays the result side. The checks allow
+both outcomes, but only one of each is seen.
+
+Surviving mutants
+-----------------
+
+The mutants below survive the sign-off's draw. All but one change only
+behaviour that the interface leaves open or that cannot reach the result
+outputs, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it is left
+   * - ``u_engine_2`` level 1 reset lost in the logic of level 5
+       ``write_even``, and the same at the engine level for level 2
+     - Only a write in flight at a reset is affected. Such a write may or
+       may not take effect, so either outcome is correct.
+   * - ``u_engine_0.u_leaf`` ``hold_load`` also on a high half
+     - The held low half is overwritten after its slot is written. By the
+       pairing rule, the next high half that reaches the engine follows a
+       new low half to that engine, which reloads the held word first.
+   * - ``u_engine_3`` level 1 write data bit 57 inverted
+     - Bits 22 to 63 of a node word are reserved. A word with one of them
+       set is refused, and the walk reads only bits 0 to 21, so a stored 1
+       in bit 57 changes no lookup.
+   * - ``u_broadcast`` stage 4 key valid without reset
+     - The only lookup let through was taken before edge A, so no result is
+       due for it. It reaches the root step after the same reset has
+       cleared every root register, and misses.
+   * - Level 5 field select with the match for field 0 stuck at 1
+     - Cuts on fields 1 to 5 at level 5 in engine 0 still select their own
+       field, so the change is confined to fields 6 and 7, which no
+       accepted node word can hold.
+   * - ``u_engine_7`` level 5 ``take_leaf`` with ``descend`` stuck at 1
+     - Not caught, and not shown to be untestable. Walks that end at the
+       root over decoy leaf pointers at every level, and walks that end at
+       level 1 mixed with walks through a level 5 leaf pointer, all give
+       the correct result with it in place.
+   * - ``lookup_7`` set to 1 by the engine's reset
+     - The extra lookup at the end of the reset reads a root register that
+       the same reset cleared, so it misses, and no result is due in its
+       cycle.

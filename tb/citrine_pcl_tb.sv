@@ -58,6 +58,7 @@ module citrine_pcl_tb;
   int            seed;
   int            reset_change;
   int            orphans_sent;
+  bit            leave_test_mode;
   pcl_scoreboard board;
   pcl_stimulus   stim;
 
@@ -93,6 +94,11 @@ module citrine_pcl_tb;
     hdr_data = packet.data;
     change = reset_change;
     reset_change = RESET_NONE;
+    // test mode ends while rst_n is still low, so that the synchronizer releases the reset
+    if (leave_test_mode && (change == RESET_RISE_LATE || change == RESET_RISE_EARLY)) begin
+      test_mode = 1'b0;
+      leave_test_mode = 1'b0;
+    end
     // rst_n falls either at least 700 ps ahead of edge A, or later, when the results
     // may act as if edge A were one edge later
     fall_after_edge = period_ns > RESET_LEAD_NS && stim.chance(75);
@@ -442,6 +448,85 @@ module citrine_pcl_tb;
     end
   endtask
 
+  // Every node word of every level points to a decoy bucket whose rules match any key at the
+  // top priority. A walk that ends at the root or early must never read them.
+  task automatic write_decoys();
+    int decoy;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      decoy = stim.window_address(engine, LEVEL_BUCKET, 1);
+      for (int slot = 0; slot < R; slot++) begin
+        write_rule(engine, decoy, slot, stim.wildcard_rule(16'hffff));
+      end
+      for (int level = 1; level <= NODE_LEVELS; level++) begin
+        for (int address = 0; address < 256; address++) begin
+          send(stim.node_write(engine, level, address,
+                               node(FORMAT_LEAF, stim.below(6), stim.below(32), stim.below(9), decoy)));
+        end
+      end
+    end
+  endtask
+
+  // A root cut of width 8 on eight live bits reaches every level 1 word. Words at an odd
+  // parity of the cut point to one bucket and the rest pass through to a one-bit cut at level
+  // 5, so that any mask bit lost at the root changes the bucket. Level 5 then cuts on each
+  // field other than 0 in turn.
+  task automatic cut_paths();
+    int leaf_bucket;
+    int cut_bucket;
+    int root_field;
+    int last_field;
+    int address [LEVEL_BUCKET];
+    logic [7:0] cut;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      send(stim.node_write(engine, 0, 0, node(FORMAT_EMPTY, 0, 0, 0, 0)));
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      leaf_bucket = stim.window_address(engine, LEVEL_BUCKET, 2);
+      cut_bucket = stim.window_address(engine, LEVEL_BUCKET, 3);
+      for (int bucket = 0; bucket < 3; bucket++) begin
+        for (int slot = 0; slot < R; slot++) begin
+          write_rule(engine, (bucket == 0) ? leaf_bucket : (cut_bucket + bucket - 1) % 256, slot,
+                     stim.wildcard_rule(16'(stim.below(65536))));
+        end
+      end
+      for (int level = 1; level <= NODE_LEVELS; level++) begin
+        address[level] = stim.below(256);
+      end
+      for (int word = 0; word < 256; word++) begin
+        cut = 8'(word);
+        send(stim.node_write(engine, 1, (address[1] + word) % 256,
+                             (^cut) ? node(FORMAT_LEAF, 0, 0, 0, leaf_bucket)
+                                    : node(FORMAT_CUT, stim.below(6), stim.below(32), 0,
+                                           address[2])));
+      end
+      for (int level = 2; level < NODE_LEVELS; level++) begin
+        send(stim.node_write(engine, level, address[level],
+                             node(FORMAT_CUT, stim.below(6), stim.below(32), 0, address[level + 1])));
+      end
+      root_field = stim.below(6);
+      send(stim.node_write(engine, 0, 0, node(FORMAT_CUT, root_field,
+                                              stim.below(field_width(root_field) - 7),
+                                              MAX_CUT_WIDTH, address[1])));
+      for (int field = 1; field < KEY_FIELDS; field++) begin
+        last_field = 1 + (engine + field) % (KEY_FIELDS - 1);
+        send(stim.node_write(engine, NODE_LEVELS, address[NODE_LEVELS],
+                             node(FORMAT_CUT, last_field, stim.below(field_width(last_field)), 1,
+                                  cut_bucket)));
+        for (int lookup = 0; lookup < 16; lookup++) begin
+          send(stim.key_lookup(0, {stim.random64(), stim.random64()}));
+        end
+      end
+      // leaf pointer read at level 5 by some walks, while the others end at level 1
+      send(stim.node_write(engine, NODE_LEVELS, address[NODE_LEVELS],
+                           node(FORMAT_LEAF, stim.below(6), stim.below(32), stim.below(9),
+                                (cut_bucket + 1) % 256)));
+      for (int lookup = 0; lookup < 16; lookup++) begin
+        send(stim.key_lookup(0, {stim.random64(), stim.random64()}));
+      end
+      send(stim.node_write(engine, 0, 0, node(FORMAT_EMPTY, 0, 0, 0, 0)));
+    end
+  endtask
+
   // every key bit decisive in every compare unit
   task automatic test_compare();
     logic [127:0] key;
@@ -461,6 +546,7 @@ module citrine_pcl_tb;
       end
       send(stim.node_write(engine, 0, 0, node(FORMAT_LEAF, 0, 0, 0, bucket[engine])));
     end
+    write_decoys();
     for (int slot = 0; slot < R; slot++) begin
       // exact rules in every engine: any changed address or protocol bit misses
       key = {stim.random64(), stim.random64()};
@@ -521,6 +607,7 @@ module citrine_pcl_tb;
         write_rule(engine, bucket[engine], slot, rule);
       end
     end
+    cut_paths();
   endtask
 
   // missing targets
@@ -799,6 +886,11 @@ module citrine_pcl_tb;
     for (int round = 0; round < 8; round++) begin
       reset_case(round % 4);
     end
+    // Test mode with scan_en low passes rst_n straight to the block, which keeps running.
+    test_mode = 1'b1;
+    random_traffic(200, 1'b0);
+    leave_test_mode = 1'b1;
+    reset_case(2);
   endtask
 
   task automatic test_random(int cycles);
@@ -903,6 +995,7 @@ module citrine_pcl_tb;
     stim = new(board, longint'(seed) * 64'h2545f4914f6cdd1d ^ name_hash);
     reset_change = RESET_NONE;
     orphans_sent = 0;
+    leave_test_mode = 1'b0;
 
     // The power-on reset falls after time 0, because an asynchronous clear needs an edge.
     clk = 1'b0;
@@ -980,8 +1073,8 @@ module citrine_pcl_tb;
     if (test_name == "pairing" && board.status_count[4] < 60) begin
       board.finish_fail("too few unpaired high halves");
     end
-    if (test_name == "reset" && (board.resets_done < 8 || board.headers_dropped < 50
-                                 || orphans_sent < 2)) begin
+    if (test_name == "reset" && (board.resets_done < 9 || board.headers_dropped < 50
+                                 || orphans_sent < 3 || test_mode)) begin
       board.finish_fail("resets were not exercised");
     end
     if (board.errors != 0) begin

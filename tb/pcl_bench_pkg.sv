@@ -999,6 +999,17 @@ package pcl_bench_pkg;
       return rule;
     endfunction
 
+    function logic [255:0] wildcard_rule(logic [15:0] rank);
+      logic [255:0] rule;
+      rule = exact_rule(random_key(), rank);
+      rule[69:64] = 6'd0;
+      rule[77:72] = 6'd0;
+      {rule[111:96], rule[95:80]} = {16'hffff, 16'h0000};
+      {rule[143:128], rule[127:112]} = {16'hffff, 16'h0000};
+      rule[159:152] = 8'h00;
+      return rule;
+    endfunction
+
     function logic [127:0] random_profile_word();
       logic [127:0] word;
       int order [32];
