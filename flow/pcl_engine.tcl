@@ -31,7 +31,11 @@ set tap_pitch 25.0
 # grid
 set grid_top_layer M6
 set rail_width 0.018
-set strap_m5 {0.216 5.40 0.300}
+# The M5 pitch is five pitches of the input pins (1.056 um), so that the VSS straps keep 0.288 um
+# clear of them and reach the bottom rail. A strap within 0.216 um of a pin stops at the lowest M6
+# strap instead, and at 5.40 um the straps drifted across the pins, which left the bottom VSS rail
+# without vias over runs of 27 um.
+set strap_m5 {0.216 5.28 3.180}
 set strap_m6 {0.416 5.40 0.513}
 
 # routing
