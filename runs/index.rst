@@ -14,12 +14,13 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 03   pcl_engine  sign-off       +37.1     0          +16.0     19 edges  0     1,904.5       r03_engine_route
 04   citrine_pcl final (36)     -2.5      -7.0       +18.9     0         9     3,744.7       r04_top_route
 05   pcl_engine  sign-off       +25.5     0          +12.3     15 edges  0     1,948.7       r05_engine_outline
-06   pcl_engine  sign-off PASS  +42.6     0          +15.7     15 edges  0     1,753.8       r06_engine_signoff
+06   pcl_engine  sign-off PASS  +42.6     0          +15.7     15 edges  0     1,753.8 (a)   r06_engine_signoff
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
 capacity that global routing keeps in reserve; none is over the full
-capacity. Area of run 01 is the standard-cell area after synthesis.
+capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
+marks the sign-off's cell area, which leaves out taps.
 
 Pictures: ``engine_congestion.png`` (run 02), ``engine_routed.png`` (run
 03) and ``top_final.png`` (run 04).
