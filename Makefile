@@ -123,7 +123,7 @@ $(eval $(call layout_stage,$(TOP),place,flow/place_top.tcl,$(TOP_DIR)/scan/stitc
 
 $(eval $(call layout_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(TOP_DIR)/place/placed.odb,cts.odb,$(TOP_CHECKS)))
 $(eval $(call layout_stage,$(TOP),route,flow/global_route_top.tcl,$(TOP_DIR)/cts/cts.odb,global.odb,$(TOP_CHECKS)))
-$(eval $(call layout_stage,$(TOP),route,flow/detailed_route_top.tcl,$(TOP_DIR)/route/global.odb,routed.odb,))
+$(eval $(call layout_stage,$(TOP),route,flow/detailed_route_top.tcl,$(TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl))
 $(eval $(call layout_stage,$(TOP),final,flow/finish_top.tcl,$(TOP_DIR)/route/routed.odb,final.odb,$(TOP_CHECKS)))
 
 $(TOP_DIR)/place/placed.def: $(TOP_DIR)/place/placed.odb

@@ -1,6 +1,17 @@
-proc engine_pins {name} {
+proc engine_pins {name {indices {}}} {
   set pins {}
-  foreach inst [sram_instances pcl_engine] {
+  set engines [sram_instances pcl_engine]
+  if {[llength $indices]} {
+    set engines {}
+    foreach index $indices {
+      set inst [[ord::get_db_block] findInst u_engine_$index]
+      if {$inst eq "NULL"} {
+        error "top: no engine u_engine_$index"
+      }
+      lappend engines $inst
+    }
+  }
+  foreach inst $engines {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL"} {
       error "top: [$inst getName] has no pin $name"
@@ -136,4 +147,44 @@ proc check_overflow {report adjustment} {
     error "route: $over gcell edges overflow their whole capacity, see $report"
   }
   puts "route: $edges gcell edges over the reduced capacity, none over the whole"
+}
+
+proc violation_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# The router can leave a few violations at an engine pin that it reached by a via into the engine's
+# obstruction. The nets named in the report lose their wires and are routed again around the wires
+# that stay.
+proc reroute_violations {report rounds args} {
+  set block [ord::get_db_block]
+  set left [violation_count $report]
+  for {set round 1} {$round <= $rounds && $left} {incr round} {
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set nets 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
+    }
+    if {!$nets} {
+      break
+    }
+    detailed_route {*}$args
+    detailed_route -check_only -output_drc $report
+    set left [violation_count $report]
+    puts "route: reroute $round of $nets nets leaves $left violations"
+  }
+  return $left
 }

@@ -15,6 +15,7 @@ set macro_halo 1.080
 # engines stand on a common multiple of the site width and the M5 track pitch, so that
 # their M5 pins land on the top's tracks
 set macro_grid 0.432
+set bypass_nets {u_reset_sync.rst_sync_n}
 set middle_units {u_reset_sync.}
 set middle_reach 10.0
 set east_units {u_egress.res_ u_reset_sync_result.}
@@ -24,6 +25,7 @@ proc macro_libs {corner} {
     $::env(BUILD_ROOT)/pcl_engine/views/pcl_engine_[string tolower $corner].lib]
 }
 set pin_layer M4
+set east_pin_step 0.576
 set middle_pin_layer M5
 
 # taps
@@ -48,6 +50,7 @@ set signal_estimate_layer M4
 set long_net_layers M6-M7
 set route_adjustment 0.2
 set route_iterations 64
+set reroute_rounds 3
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
@@ -59,7 +62,9 @@ set scan_blocks u_engine_%d
 # placement
 set place_density 0.50
 set max_fanout 24
-set engine_reset_register {u_broadcast.rst_engine_n$_DFF_P_}
+# one engine reset register per column, for engines c and c + 4
+set engine_reset_register {u_broadcast.rst_engine_n\[%d\]$_DFF_P_}
+set engine_columns 4
 set top_reset_register {u_ingress.rst_top_n$_DFF_P_}
 set reset_net rst_n
 

@@ -1,19 +1,20 @@
 source flow/common.tcl
+source flow/checks_top.tcl
 set ::clock_tree_built 1
 open_corners $::env(IN)
 set_propagated_clock [all_clocks]
 routing_setup
 
 # signals on M1 to M7; M8 and M9 carry the supply mesh alone
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter $route_iterations
+set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter $route_iterations]
+detailed_route {*}$route_args -output_drc $::env(OUT_DIR)/route_drc.rpt
 
 # timing on extracted wires: setup at SS, hold at FF
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $kit/rcx_patterns.rules] -route_args [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
 
-detailed_route -check_only -output_drc $::env(OUT_DIR)/route_check.rpt
-set handle [open $::env(OUT_DIR)/route_check.rpt]
-set left [regexp -all -line {^violation type:} [read $handle]]
-close $handle
+set check $::env(OUT_DIR)/route_check.rpt
+detailed_route -check_only -output_drc $check
+set left [reroute_violations $check $reroute_rounds {*}$route_args -output_drc $::env(OUT_DIR)/route_reroute_drc.rpt]
 puts "route: $left violations left"
 close_stage $::env(OUT_DB)

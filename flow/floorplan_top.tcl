@@ -4,6 +4,31 @@ source flow/checks.tcl
 read_kit SS
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+
+# Synthesis maps the first synchronizer's test bypass to an OA222 with a consensus term on rst_n,
+# through which rst_n still reaches the synchronous resets with test_mode held low. The term's pins
+# go to test_mode and its complement, which leaves the bypass's function as it was.
+set block [ord::get_db_block]
+set test_mode [$block findNet test_mode]
+foreach name $bypass_nets {
+  set driver [driver_of [$block findNet $name]]
+  set pins {}
+  foreach pin {A1 A2 B1 B2 C1 C2} {
+    set iterm [expr {$driver eq "NULL" ? "NULL" : [$driver findITerm $pin]}]
+    dict set pins $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  set inverter [driver_of [dict get $pins A1]]
+  if {![string match OA222* [[$driver getMaster] getName]] || [[dict get $pins A2] getName] ne $reset_net
+      || [[dict get $pins C1] getName] ne $reset_net || [dict get $pins B1] ne $test_mode
+      || [dict get $pins C2] ne [dict get $pins B2] || $inverter eq "NULL"
+      || [[$inverter findITerm A] getNet] ne $test_mode} {
+    error "floorplan: the bypass driving $name is not the OA222 form with a consensus term on $reset_net"
+  }
+  [$driver findITerm C1] connect $test_mode
+  [$driver findITerm C2] connect [dict get $pins A1]
+  puts "floorplan: consensus term of [$driver getName] taken off $reset_net"
+}
+
 read_sdc_strict $::env(SDC)
 check_timed $::env(OUT_DIR)/check_setup.txt
 
@@ -93,14 +118,23 @@ set half [expr {[llength $data] / 2}]
 set west [concat [lrange $data 0 $half-1] [lsort -dictionary [lsearch -all -inline -not $west hdr_data*]] [lrange $data $half end]]
 set track [[ord::get_db_tech] findLayer $pin_layer]
 set pitch [microns [$track getPitch]]
-foreach group [list $west [lsort -dictionary $east]] edge [list 0 $width] {
-  set step [expr {($height - 4.0) / max(1, [llength $group] - 1)}]
-  set step [expr {max($pitch, floor($step / $pitch) * $pitch)}]
-  set index 0
-  foreach name $group {
-    place_pin -pin_name $name -layer $pin_layer -location [list $edge [expr {2.0 + $index * $step}]] -force_to_die_boundary
-    incr index
-  }
+set step [expr {($height - 4.0) / max(1, [llength $west] - 1)}]
+set step [expr {max($pitch, floor($step / $pitch) * $pitch)}]
+set index 0
+foreach name $west {
+  place_pin -pin_name $name -layer $pin_layer -location [list 0 [expr {2.0 + $index * $step}]] -force_to_die_boundary
+  incr index
+}
+
+# the outputs stand together across the spine's end, so that the east column's registers reach
+# them on short wires
+set east [lsort -dictionary $east]
+set step [expr {round($east_pin_step / $pitch) * $pitch}]
+set start [expr {round(($height - ([llength $east] - 1) * $step) / 2 / $pitch) * $pitch}]
+set index 0
+foreach name $east {
+  place_pin -pin_name $name -layer $pin_layer -location [list $width [expr {$start + $index * $step}]] -force_to_die_boundary
+  incr index
 }
 
 # clk and rst_n enter from the north through the channel between the middle engines, and the

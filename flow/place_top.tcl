@@ -9,14 +9,21 @@ set_wire_rc -signal -layer $signal_estimate_layer
 # spread again by timing, now that the chains are in
 global_placement -timing_driven -density $place_density
 
-# the engines' reset register between the two rows' middle engines, so that its tree is even
-central_register $engine_reset_register [engine_pins rst_n]
+# each column's engine reset register on the spine between its two engines' rst_n pins
+set engine_reset_registers {}
+for {set column 0} {$column < $engine_columns} {incr column} {
+  set register [format $engine_reset_register $column]
+  central_register $register [engine_pins rst_n [list $column [expr {$column + $engine_columns}]]]
+  lappend engine_reset_registers $register
+}
 
-# rst_n reaches the east synchronizer, and the engines' reset both ends of the spine, within a
-# period, so they take the upper layers
+# rst_n reaches the east synchronizer, and the column resets the ingress enable at the west end,
+# within a period, so they take the upper layers
 set long_nets [list [get_nets $reset_net]]
-foreach net [lindex [register_tree $engine_reset_register] 1] {
-  lappend long_nets [get_nets [$net getName]]
+foreach register $engine_reset_registers {
+  foreach net [lindex [register_tree $register] 1] {
+    lappend long_nets [get_nets [$net getName]]
+  }
 }
 set_net_routing -layers $long_net_layers $long_nets
 

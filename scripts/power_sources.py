@@ -59,7 +59,7 @@ def main():
 
     die, straps = read_straps(args.def_file, args.layer)
     lines = [f"# bumps on a {args.pitch:g} um grid a rail, VSS shifted by {args.shift:g} um in x and y;"
-             f" feed points on the {args.layer} straps under each {args.pad:g} um pad"]
+             f" feed points on the {args.layer} straps under each {args.pad:g} um pad", "[power]"]
     for net, shift in (("VDD", 0.0), ("VSS", args.shift)):
         if net not in straps:
             sys.exit(f"power_sources.py: no {args.layer} straps of {net} in {args.def_file}")

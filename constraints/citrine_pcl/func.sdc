@@ -49,6 +49,3 @@ set_max_delay -ignore_clock_latency 140 -from [get_ports rst_n] -to [get_pins u_
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 540 -from [get_cells u_reset_sync.stage_2*] -to [get_cells u_ingress.valid*]
 set_max_delay 868.88 -from [get_cells u_reset_sync_result.stage_2*] -to [get_cells u_egress.res_valid*]
-# With test_mode low each synchronizer output follows its second flop alone. Synthesis builds the
-# bypass mux with a consensus term on rst_n, which case analysis cannot cut, so it is cut here.
-set_false_path -from [get_ports rst_n] -through [get_pins -of_objects [get_nets {u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n}] -filter "direction == output"]
