@@ -54,7 +54,8 @@ the run records.
      - Each rail has its own 50 um bump grid, offset by 25 um. The budget is
        2.5% for the top and 0.5% for an engine. The M7 to M9 mesh is sized
        for 2.5 W/mm2.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir``: the engine passes (0.338%, run 06); the top fails
+       at 22 to 27% and stays open
    * - R6
      - The 6 um south band cannot hold thirteen copies of the 128-bit key,
        and each two-level node channel would need about 395 vertical
@@ -62,16 +63,16 @@ the run records.
      - medium
      - Each level's key copy sits in its node channel and passes east. The
        band keeps only the input and output registers, sideband and best-of-R.
-     - congestion map and overflow of the first engine global route, in the
-       run records
+     - congestion map and overflow of the first engine global route (run
+       02)
    * - R7
      - Hold buffers on the shared select-to-pin net of the SRAM address cost
        a third of the 150 ps reserved for the final revision.
      - medium
      - The configuration and bypass legs are padded ahead of the select, and
        the 150 ps is measured after hold repair.
-     - child-address path report at SS after hold repair (first routed
-       engine, not yet run)
+     - child-address slack at SS after hold repair, 209.5 ps node and
+       229.6 ps leaf (runs 03 and 05)
    * - R8
      - The base accepts the reserved format 3, acknowledges it as written,
        and the walk then follows a wrong child.
@@ -100,7 +101,8 @@ the run records.
      - In test mode the internal reset follows ``rst_n`` and the
        synchronizer is held clear, so leaving test mode passes through a
        full reset.
-     - scan shift simulation that leaves test mode (not yet written)
+     - the scan shift check at the top, which leaves test mode and finds no
+       result before the reset completes, and the bench run ``reset``
    * - S1
      - Low half of slot 0, low half of slot 1, high half of slot 0: with one
        holding register per engine, slot 0 receives slot 1's low half, and

@@ -302,7 +302,7 @@ the synchronizer as above, and the first header is accepted 6 or 7 edges
 after ``test_mode`` falls with ``rst_n`` high. The configuration is lost
 after any scan session. ``scan_en`` holds every SRAM chip enable low, so
 shifting writes no memory. There are 16 scan chains, chain *k* running from
-``scan_in[k]`` to ``scan_out[k]``. In the RTL the chains are not yet stitched
+``scan_in[k]`` to ``scan_out[k]``. In the RTL the chains are left open
 and ``scan_out`` is 0.
 
 Engine ports
