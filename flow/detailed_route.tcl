@@ -17,4 +17,12 @@ set handle [open $::env(OUT_DIR)/route_check.rpt]
 set left [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "route: $left violations left"
+
+# the keepout only steered the router; the DEF and the abstract carry the wires alone
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMin] == 0 && [$box yMax] == [dbu $edge_keepout]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 close_stage $::env(OUT_DB)

@@ -43,6 +43,12 @@ set signal_layers M1-M6
 set clock_layers M4-M6
 set route_adjustment 0.2
 set route_iterations 64
+# The engine's own wires keep this far off the south edge on M4 to M6, except in each pin's M5
+# column. Wires along the edge sat beside the pins in the abstract and left pins the top could not reach.
+set edge_keepout 0.30
+set pin_column_margin 0.084
+# M4 room for a pin under a supply strap, whose wire must turn onto M4 at the edge
+set strap_pin_window 0.240
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -27,6 +27,7 @@ set name $::env(DESIGN)
 write_timing_model -library_name ${name}_[string tolower $corner] $::env(OUT_DIR)/${name}_[string tolower $corner].lib
 if {$corner eq "SS"} {
   # the real shapes along the edge stay, so that a level above can reach the pins on their own layer
-  # and the next without meeting a blockage; the inside is closed
-  write_abstract_lef -edge_detail 1.0 $::env(OUT_DIR)/$name.lef
+  # and the next without meeting a blockage; the inside is closed. The default bloat merges the M5
+  # stubs of neighbouring pins into one obstruction over both, and the top router then leaves them open.
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 2 $::env(OUT_DIR)/$name.lef
 }

@@ -1,16 +1,16 @@
 name,figure,value
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
-pcl_engine,cell_area_um2,1753.81
+pcl_engine,cell_area_um2,1762.55
 pcl_engine,core_area_um2,24144.5
 pcl_engine,die_area_um2,24144.5
 pcl_engine,excepted_endpoints,136
 pcl_engine,exceptions,3
-pcl_engine,hold_slack_ns,0.015666
+pcl_engine,hold_slack_ns,0.015097
 pcl_engine,max_delays_ns,0.73888
 pcl_engine,period_ns,0.88888
-pcl_engine,power_mw,137.659
-pcl_engine,setup_slack_ns,0.04257
+pcl_engine,power_mw,137.682
+pcl_engine,setup_slack_ns,0.052837
 pcl_engine,synth_cells,7696
 pcl_engine,timed_endpoints,14065
-pcl_engine,wire_length_um,244478
+pcl_engine,wire_length_um,246013
