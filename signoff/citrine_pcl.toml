@@ -1,4 +1,4 @@
-include = "signoff/citrine_pcl.limits.toml"
+include = ["signoff/citrine_pcl.limits.toml", "signoff/citrine_pcl.power.toml"]
 design = "designs/citrine_pcl.json"
 
 [files]
