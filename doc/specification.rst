@@ -180,7 +180,7 @@ least 150 ps of this stage unused.
 Floorplan
 ---------
 
-The top is a rectangle of 1,207.6 by 200.88 um. The eight engines stand in
+The top is a rectangle of 1,195.02 by 200.88 um. The eight engines stand in
 two rows of four: engines 0 to 3 in the north row from west to east, placed
 as drawn (R0), and engines 4 to 7 in the south row, mirrored about the x
 axis (MX). Every engine's port edge therefore faces a horizontal spine
@@ -191,8 +191,7 @@ The key builder and the configuration decoder stand at the west end of the
 spine, because a west column holding them as well needed 2,652 nets across
 its edge against 1,120 routing tracks. An east column holds the final merge
 and the result registers, with the result bus on the east edge. Channels
-between neighbouring engines are plain and 5.7 um wide, within the 10 um
-allowed.
+between neighbouring engines are 5.67 um wide, within the 10 um allowed.
 
 ``clk`` and ``rst_n`` enter from the north edge, in the channel between
 engines 1 and 2, and the first reset synchronizer stands in the middle of
@@ -257,3 +256,11 @@ Routing
 
 Engines route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
+
+The engine keeps its own wires off its port edge. While the engine is
+routed, M4 and M6 are blocked along the south edge up to 0.30 um, and M5 is
+blocked there except in a column over each pin, so that the top reaches
+every engine pin from outside. The engine's abstract is written with
+obstructions the size of each pin's own wire, because at the default size
+neighbouring pins merged into one obstruction and the top could not reach
+them.

@@ -15,6 +15,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 04   citrine_pcl final (36)     -2.5      -7.0       +18.9     0         9     3,744.7       r04_top_route
 05   pcl_engine  sign-off       +25.5     0          +12.3     15 edges  0     1,948.7       r05_engine_outline
 06   pcl_engine  sign-off PASS  +42.6     0          +15.7     15 edges  0     1,753.8 (a)   r06_engine_signoff
+07   both        top routed     +2.0      0          +16.9     1 edge    0     3,720.2       r07_pin_access
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
