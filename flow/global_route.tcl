@@ -66,7 +66,7 @@ edge_obstructions $pin_layer $columns
 puts "route: south edge kept clear, [llength $columns] pin columns on $pin_layer, [llength $covered] under straps open on M4"
 
 # the router stops where demand passes the real tracks; overflow against the reserve of the
-# adjustment alone ends in GRT-9010 and goes on, so the reports show it
+# adjustment alone ends in a warning and goes on, so the reports show it
 set_global_routing_layer_adjustment M2-M6 $route_adjustment
 global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
 

@@ -23,5 +23,4 @@ capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps.
 
-Pictures: ``engine_congestion.png`` (run 02), ``engine_routed.png`` (run
-03) and ``top_final.png`` (run 04).
+Pictures: ``engine_routed.png`` and ``top_final.png`` (run 07).

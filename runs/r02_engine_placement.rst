@@ -22,7 +22,9 @@ runs from a node SRAM's read data through the field extraction
 the width mask and adder drive a six-level inverter tree to 12 leaf SRAMs.
 
 The first global route of the placed engine showed 7 gcell edges with one
-track of overflow each, all in the 2.4 um band along the south edge. The
-congestion map is ``engine_congestion.png``. This answers design review
-case R6: the node channels themselves do not overflow once each level's key
-copy sits in its own channel.
+track of overflow each, all in the 2.4 um band along the south edge, and
+none over the full capacity. This answers design review case R6: the node
+channels themselves do not overflow once each level's key copy sits in its
+own channel. The congestion heat map of the layout viewer stays empty in
+batch mode, so no map picture is kept, and the overflow is given
+by the router's congestion report.
