@@ -17,26 +17,26 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
 There is no back-pressure: every header with ``hdr_valid`` high is taken,
 except during and just after a reset.
 
-============== ===== ===== ==========================================================
-Port           Dir   Width Meaning
-============== ===== ===== ==========================================================
-``clk``        in    1     lookup clock, 1.125 GHz
-``rst_n``      in    1     reset, active low, asserted asynchronously
-``hdr_valid``  in    1     a packet is present in this cycle
-``hdr_type``   in    1     0 lookup, 1 configuration
-``hdr_profile`` in   3     key profile of a lookup, ignored for configuration
-``hdr_tag``    in    16    returned unchanged on ``res_tag``
-``hdr_data``   in    256   header vector, or configuration command and word
-``res_valid``  out   1     a result is present in this cycle
-``res_hit``    out   1     lookup matched a rule (0 for every acknowledgement)
-``res_tag``    out   16    tag of the packet
-``res_index``  out   14    rule index of the match, 0 on a miss and on acknowledgements
-``res_action`` out   16    action of the match, 0 on a miss, status on acknowledgements
-``scan_en``    in    1     scan shift enable
-``test_mode``  in    1     scan test mode
-``scan_in``    in    16    scan chain inputs
-``scan_out``   out   16    scan chain outputs
-============== ===== ===== ==========================================================
+=============== ===== ===== ==========================================================
+Port            Dir   Width Meaning
+=============== ===== ===== ==========================================================
+``clk``         in    1     lookup clock, 1.125 GHz
+``rst_n``       in    1     reset, active low, asserted asynchronously
+``hdr_valid``   in    1     a packet is present in this cycle
+``hdr_type``    in    1     0 lookup, 1 configuration
+``hdr_profile`` in    3     key profile of a lookup, ignored for configuration
+``hdr_tag``     in    16    returned unchanged on ``res_tag``
+``hdr_data``    in    256   header vector, or configuration command and word
+``res_valid``   out   1     a result is present in this cycle
+``res_hit``     out   1     lookup matched a rule (0 for every acknowledgement)
+``res_tag``     out   16    tag of the packet
+``res_index``   out   14    rule index of the match, 0 on a miss and on acknowledgements
+``res_action``  out   16    action of the match, 0 on a miss, status on acknowledgements
+``scan_en``     in    1     scan shift enable
+``test_mode``   in    1     scan test mode
+``scan_in``     in    16    scan chain inputs
+``scan_out``    out   16    scan chain outputs
+=============== ===== ===== ==========================================================
 
 Latency and order
 -----------------
@@ -89,7 +89,7 @@ Decision tree
 -------------
 
 Every engine walks its own tree with the same key. The tree has a root node
-held in a register, five node levels of 256 words each, and a leaf level of
+held            in a register, five node levels of 256 words each, and a leaf level of
 256 buckets. A node word is 64 bits.
 
 ============ ========== =========================================================
@@ -291,7 +291,7 @@ acknowledgement, and its write may or may not take effect.
 
 A reset clears the profile table, every engine's root register, the record
 of the last low half, and every valid bit. SRAM contents, and the low half
-held in each engine, are kept.
+held            in each engine, are kept.
 
 Test mode
 ---------
