@@ -16,6 +16,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 05   pcl_engine  sign-off       +25.5     0          +12.3     15 edges  0     1,948.7       r05_engine_outline
 06   pcl_engine  sign-off PASS  +42.6     0          +15.7     15 edges  0     1,753.8 (a)   r06_engine_signoff
 07   both        top routed     +2.0      0          +16.9     1 edge    0     3,720.2       r07_pin_access
+08   citrine_pcl sign-off FAIL  +2.0      0          +15.1     1 edge    128   3,720.2       r08_top_signoff
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
