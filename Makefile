@@ -98,7 +98,7 @@ $(ENGINE_DIR)/final/final.gds: $(ENGINE_DIR)/final/final.gds.inputs
 # engine views of the routed block, a session for each corner
 $(ENGINE_DIR)/views/views.inputs: FORCE | $(ENGINE_DIR)/final/final.odb
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ENGINE_DIR)/final/final.odb flow/views.tcl $(FLOW_COMMON) flow/$(ENGINE).tcl constraints/$(ENGINE)/func.sdc "tools=$(TOOL_VERSIONS)"
+	@$(STAMP) $@ $(ENGINE_DIR)/final/final.odb flow/views.tcl scripts/abstract_pin_obs.py $(FLOW_COMMON) flow/$(ENGINE).tcl constraints/$(ENGINE)/func.sdc "tools=$(TOOL_VERSIONS)"
 $(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/views/views.inputs
 	@echo "[$(ENGINE)] views"
 	@for corner in SS TT FF; do \
@@ -106,6 +106,7 @@ $(ENGINE_DIR)/views/$(ENGINE).lef: $(ENGINE_DIR)/views/views.inputs
 	    IN=$(ENGINE_DIR)/final/final.odb OUT_DIR=$(@D) VIEW_CORNER=$$corner && \
 	  $(call layout,flow/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
+	@python3 scripts/abstract_pin_obs.py $(@D)/$(ENGINE).abstract.lef $@
 
 $(ENGINE_DIR)/place/placed.def: $(ENGINE_DIR)/place/placed.odb
 $(ENGINE_DIR)/scan/stitched.v: $(ENGINE_DIR)/scan/stitched.odb
@@ -114,7 +115,7 @@ $(ENGINE_VIEW_SLOW) $(ENGINE_DIR)/views/$(ENGINE)_tt.lib $(ENGINE_DIR)/views/$(E
 
 # top layout
 TOP_CHECKS := flow/checks.tcl flow/checks_top.tcl flow/reports.tcl flow/reports_top.tcl
-$(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl $(ENGINE_DIR)/views/$(ENGINE).lef))
+$(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl flow/checks_top.tcl $(ENGINE_DIR)/views/$(ENGINE).lef))
 $(eval $(call layout_stage,$(TOP),grid,flow/grid.tcl,$(TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl))
 $(eval $(call layout_stage,$(TOP),scan,flow/scan_swap.tcl,$(TOP_DIR)/grid/grid.odb,swapped.odb,))
 $(eval $(call layout_stage,$(TOP),place,flow/global_place.tcl,$(TOP_DIR)/scan/swapped.odb,global.odb,))

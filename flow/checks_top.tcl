@@ -21,6 +21,57 @@ proc engine_pins {name {indices {}}} {
   return $pins
 }
 
+# the channels between neighbouring engines of a row, as {x0 y0 x1 y1} in database units
+proc engine_channels {} {
+  set rows {}
+  foreach inst [sram_instances pcl_engine] {
+    set box [$inst getBBox]
+    dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+  }
+  set channels {}
+  dict for {span members} $rows {
+    set members [lsort -integer -index 0 $members]
+    foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
+      lappend channels [list [lindex $left 1] [lindex $span 0] [lindex $right 0] [lindex $span 1]]
+    }
+  }
+  return $channels
+}
+
+# cells that a step left in a channel go to its mouth on the spine, for the legalizer to place
+proc clear_channels {} {
+  set block [ord::get_db_block]
+  set spine_y0 [dbu 0]
+  set spine_y1 [[$block getDieArea] yMax]
+  foreach inst [sram_instances pcl_engine] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+    } else {
+      set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+    }
+  }
+  set moved {}
+  set channels [engine_channels]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set y [expr {$y0 >= $spine_y1 ? $spine_y1 - [$box getDY] - [dbu 1.0] : $spine_y0 + [dbu 1.0]}]
+        $inst setLocation [$box xMin] $y
+        lappend moved [$inst getName]
+        break
+      }
+    }
+  }
+  puts "top: [llength $moved] cells moved out of the channels: [lrange $moved 0 9]"
+  return $moved
+}
+
 # a register and the buffers and inverters behind it
 proc register_tree {name} {
   set inst [[ord::get_db_block] findInst $name]

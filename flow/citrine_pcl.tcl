@@ -38,9 +38,12 @@ set rail_width 0.018
 set strap_m5 {0.216 5.40 0.300}
 set strap_m6 {0.416 5.40 0.513}
 set strap_m7 {0.544 10.80 2.000}
-set mesh_pitch 50.0
+# M8 and M9: straps of 1.6 um (the deck's widest is 2 um) every 5.4 um a rail, 1.1 um apart
+# (spacing of wide M8 and M9 is 1 um), so that each 16 um bump pad covers three straps of its
+# rail; a mesh of one strap every 50 um a rail dropped 22% at the engines' 1.1 W
+set mesh_pitch 5.4
 set mesh_width 1.600
-set mesh_offset 12.5
+set mesh_offset 1.0
 
 # routing
 # the top's long spine nets are taken to run on M4 and above when placement estimates them

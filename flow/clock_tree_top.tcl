@@ -9,6 +9,8 @@ set_max_fanout $max_fanout [current_design]
 
 # the tree is balanced to the engines' own insertion delay, which their timing views carry
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# the tree follows clk down the channel where it enters; its buffers there go to the channel's mouth
+clear_channels
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/checks_top.tcl
 
 read_kit SS
 read_verilog $::env(NETLIST)
@@ -65,6 +66,26 @@ foreach inst $engines {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the channels between neighbouring engines stay plain: their row pieces are taken out, so that
+# neither placement nor the clock tree can put a cell there (the tree step moves its buffers out)
+set cut 0
+set channels [engine_channels]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
+      incr cut
+      break
+    }
+  }
+}
+if {!$cut} {
+  error "floorplan: no row piece lies in a channel between engines"
+}
+puts "floorplan: $cut row pieces taken out of [llength $channels] channels"
 source flow/taps.tcl
 
 # regions hold their units' registers; logic follows them, and other cells may join

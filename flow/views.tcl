@@ -29,5 +29,6 @@ if {$corner eq "SS"} {
   # the real shapes along the edge stay, so that a level above can reach the pins on their own layer
   # and the next without meeting a blockage; the inside is closed. The default bloat merges the M5
   # stubs of neighbouring pins into one obstruction over both, and the top router then leaves them open.
-  write_abstract_lef -edge_detail 1.0 -bloat_factor 2 $::env(OUT_DIR)/$name.lef
+  # the make step then takes each pin's own rectangles out of the obstructions
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 2 $::env(OUT_DIR)/$name.abstract.lef
 }
