@@ -120,14 +120,20 @@ Digits Content
        at a time, which must match every changed key. Throughout, every
        word of node levels 1 to 5 is a leaf pointer to a decoy bucket whose
        rules match any key at priority 0xffff, so a walk that ends at the
-       root and still reads a later level shows. Last, each engine in turn
+       root and still reads a later level shows. Then each engine in turn
        has a root cut of width 8 on eight live bits of a field. The level 1
        words at an odd parity of the cut point to one bucket, and the others
        lead through width-0 cuts to a one-bit cut at level 5, so that a mask
        bit lost at the root changes the bucket. The level 5 cut takes each
        of fields 1 to 5 in turn, with 16 random keys each, and is then
        replaced by a leaf pointer, so that walks that read it are mixed
-       with walks that end at level 1.
+       with walks that end at level 1. Last, with every other root
+       empty, each engine from 7 down to 0 has a path of width-0 cuts to
+       a leaf pointer at level 5, whose bucket holds rules that match any
+       key. The root and then each word of levels 1 to 4 on the path is
+       made empty for two lookups, each time just after a lookup through
+       the whole path. These lookups must miss. A level 5 that acted again
+       on the leaf pointer it read last would read that bucket and hit.
      -
    * - ``+test=targets``
      - Status 2 for units 2 and 3 with every target code, for engine targets
@@ -164,9 +170,9 @@ both outcomes, but only one of each is seen.
 Surviving mutants
 -----------------
 
-The mutants below survive the sign-off's draw. All but one change only
-behaviour that the interface leaves open or that cannot reach the result
-outputs, so no test can catch them.
+The mutants below survive the sign-off's draw. Each changes only behaviour
+that the interface leaves open or that cannot reach the result outputs, so
+no test can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +200,6 @@ outputs, so no test can catch them.
      - Cuts on fields 1 to 5 at level 5 in engine 0 still select their own
        field, so the change is confined to fields 6 and 7, which no
        accepted node word can hold.
-   * - ``u_engine_7`` level 5 ``take_leaf`` with ``descend`` stuck at 1
-     - Not caught, and not shown to be untestable. Walks that end at the
-       root over decoy leaf pointers at every level, and walks that end at
-       level 1 mixed with walks through a level 5 leaf pointer, all give
-       the correct result with it in place.
    * - ``lookup_7`` set to 1 by the engine's reset
      - The extra lookup at the end of the reset reads a root register that
        the same reset cleared, so it misses, and no result is due in its

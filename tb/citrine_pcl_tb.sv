@@ -527,6 +527,60 @@ module citrine_pcl_tb;
     end
   endtask
 
+  // Level 5 keeps the format and base of the last word it read until a walk reaches it again.
+  // A walk that ends on an empty word at the root or levels 1 to 4, just after a walk through
+  // a level 5 leaf pointer, must miss and not read that pointer's bucket.
+  task automatic empty_after_leaf();
+    int bucket;
+    int address [LEVEL_BUCKET];
+    logic [63:0] path [LEVEL_BUCKET];
+    packet_t packet;
+    result_t result;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      send(stim.node_write(engine, 0, 0, node(FORMAT_EMPTY, 0, 0, 0, 0)));
+    end
+    for (int engine = ENGINES - 1; engine >= 0; engine--) begin
+      bucket = stim.window_address(engine, LEVEL_BUCKET, 4);
+      for (int slot = 0; slot < R; slot++) begin
+        write_rule(engine, bucket, slot, stim.wildcard_rule(16'(stim.below(65536))));
+      end
+
+      // width-0 cuts down to a leaf pointer at level 5
+      address[0] = 0;
+      path[NODE_LEVELS] = node(FORMAT_LEAF, stim.below(6), stim.below(32), stim.below(9), bucket);
+      for (int level = NODE_LEVELS - 1; level >= 0; level--) begin
+        address[level + 1] = stim.below(256);
+        path[level] = node(FORMAT_CUT, stim.below(6), stim.below(32), 0, address[level + 1]);
+      end
+      for (int level = NODE_LEVELS; level >= 0; level--) begin
+        send(stim.node_write(engine, level, address[level], path[level]));
+      end
+
+      // empty word at each level in turn
+      for (int level = 0; level < NODE_LEVELS; level++) begin
+        packet = stim.random_lookup();
+        result = board.predict_lookup(packet.profile, packet.data);
+        if (!result.hit || result.index[13:3] != {3'(engine), 8'(bucket)}) begin
+          board.bench_error($sformatf("no walk through level 5 to bucket %0d of engine %0d", bucket,
+                                      engine));
+        end
+        send(packet);
+        send(stim.node_write(engine, level, address[level], {path[level][63:2], FORMAT_EMPTY}));
+        idles(stim.below(3));
+        repeat (2) begin
+          packet = stim.random_lookup();
+          result = board.predict_lookup(packet.profile, packet.data);
+          if (result.hit) begin
+            board.bench_error($sformatf("a walk that ends on the empty word at level %0d hits", level));
+          end
+          send(packet);
+        end
+        send(stim.node_write(engine, level, address[level], path[level]));
+      end
+      send(stim.node_write(engine, 0, 0, node(FORMAT_EMPTY, 0, 0, 0, 0)));
+    end
+  endtask
+
   // every key bit decisive in every compare unit
   task automatic test_compare();
     logic [127:0] key;
@@ -608,6 +662,7 @@ module citrine_pcl_tb;
       end
     end
     cut_paths();
+    empty_after_leaf();
   endtask
 
   // missing targets
