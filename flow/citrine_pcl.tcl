@@ -12,6 +12,7 @@ set spine 27.000
 set row_height 0.27
 set site_width 0.054
 set macro_halo 1.080
+set engine_via_blocks {V4}
 # engines stand on a common multiple of the site width and the M5 track pitch, so that
 # their M5 pins land on the top's tracks
 set macro_grid 0.432
@@ -38,6 +39,7 @@ set rail_width 0.018
 set strap_m5 {0.216 5.40 0.300}
 set strap_m6 {0.416 5.40 0.513}
 set strap_m7 {0.544 10.80 2.000}
+set strap_m7_engine {0.544 2.70 0.500}
 # M8 and M9: straps of 1.6 um (the deck's widest is 2 um) every 5.4 um a rail, 1.1 um apart
 # (spacing of wide M8 and M9 is 1 um), so that each 16 um bump pad covers three straps of its
 # rail; a mesh of one strap every 50 um a rail dropped 22% at the engines' 1.1 W

@@ -67,6 +67,17 @@ foreach inst $engines {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# no top V4 inside an engine. The abstract carries no cuts, and eight engine pins are reached
+# from inside by a V4 within the pin, which a top V4 on the same pin broke V4 spacing against.
+# The top's wires reach the M5 pins on M5, or from M6 where a pin is off the M5 tracks.
+set tech [ord::get_db_tech]
+foreach inst $engines {
+  set box [$inst getBBox]
+  foreach layer $engine_via_blocks {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # the channels between neighbouring engines stay plain: their row pieces are taken out, so that
 # neither placement nor the clock tree can put a cell there (the tree step moves its buffers out)
 set cut 0
