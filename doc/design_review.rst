@@ -53,9 +53,10 @@ the run records.
      - high
      - Each rail has its own 50 um bump grid, offset by 25 um. The budget is
        2.5% for the top and 0.5% for an engine. The M7 to M9 mesh is sized
-       for 2.5 W/mm2.
-     - sign-off ``ir``: the engine passes (0.338%, run 06); the top fails
-       at 22 to 27% and stays open
+       for the engines' 1.1 W, with M8 and M9 straps every 5.4 um for each
+       rail and M7 straps every 2.7 um over the engines.
+     - sign-off ``ir``: the engine passes (0.346%, run 07) and the top
+       passes (1.93% VDD, 1.73% VSS, run 09)
    * - R6
      - The 6 um south band cannot hold thirteen copies of the 128-bit key,
        and each two-level node channel would need about 395 vertical

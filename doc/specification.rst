@@ -192,6 +192,9 @@ spine, because a west column holding them as well needed 2,652 nets across
 its edge against 1,120 routing tracks. An east column holds the final merge
 and the result registers, with the result bus on the east edge. Channels
 between neighbouring engines are 5.67 um wide, within the 10 um allowed.
+They have no placement rows, so they hold no cells. ``clk`` and ``rst_n``
+run down the channel between engines 1 and 2 as wires, and their first
+buffers stand at its mouth on the spine.
 
 ``clk`` and ``rst_n`` enter from the north edge, in the channel between
 engines 1 and 2, and the first reset synchronizer stands in the middle of
@@ -247,9 +250,23 @@ y, and each bump feeds the M9 straps under its 16 um pad.
 
 The SRAMs draw 3 mW for each active 256x64 and 5 mW for each 256x128, which
 is 8 x (5 x 3 + 12 x 5) = 600 mW. Over the engines' SRAM rows, about
-8 x 270 x 90 um = 0.19 mm2, that is about 3 W/mm2, so the M7 to M9 mesh is
-sized for that density. The static drop at TT is budgeted at 2.5% for the top and 0.5%
-inside an engine, 3% together.
+8 x 270 x 90 um = 0.19 mm2, that is about 3 W/mm2, and each engine as
+built draws 137.7 mW in the sign-off's power analysis, 1.1 W in all. The
+static drop at TT is budgeted at 2.5% for the top and 0.5% inside an
+engine, 3% together.
+
+M7 to M9 have about 0.4 ohm a square, so the mesh is sized by its metal
+share. M8 and M9 carry straps of 1.6 um (the deck allows at most 2 um)
+every 5.4 um for each rail, VDD and VSS alternating 1.1 um apart. Each
+layer is then 59% supply metal, and each 16 um bump pad covers three straps
+of its rail. M7 has a 0.544 um strap every 10.8 um for each rail over the
+top logic, where it also routes signals, and every 2.7 um over the engines.
+The drop analysis draws an engine's current through the middle of its M6
+pins, so the M7 straps there must lie close to every point of the pins.
+With one M8 and M9 strap every 50 um for each rail the top's drop was
+22.4% (run 08), with the dense M8 and M9 alone it was 3.35% (run 09), and
+with the dense M7 over the engines as well it is 1.93% on VDD and 1.73% on
+VSS (run 09).
 
 Routing
 -------
@@ -263,4 +280,8 @@ blocked there except in a column over each pin, so that the top reaches
 every engine pin from outside. The engine's abstract is written with
 obstructions the size of each pin's own wire, because at the default size
 neighbouring pins merged into one obstruction and the top could not reach
-them.
+them. No pin rectangle is repeated among the obstructions, since a routing
+check reads such a copy under the top's wire as a blockage of another net.
+The abstract carries no via cuts, and eight pins are reached from inside
+the engine through a V4 within the pin. The top therefore places no V4 or
+V5 inside an engine and brings its wires to the M5 pins from the spine.

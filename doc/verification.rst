@@ -157,7 +157,8 @@ Digits Content
 Each run also checks that it did what it is for, with a minimum number of
 results and hits, and of the statuses or resets that it is about. At this
 revision all twelve runs pass in the sign-off's simulator and in four-state
-simulation, and together take 1.17 s of simulation. The workload run measures
+simulation, and together take 1.42 s of simulation in the top's whole
+sign-off (run 09). The workload run measures
 1,000 results in 1,000 cycles of steady state and a latency of 24 cycles.
 
 Scan shift and a reset pulse shorter than two cycles are not exercised by

@@ -17,6 +17,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 06   pcl_engine  sign-off PASS  +42.6     0          +15.7     15 edges  0     1,753.8 (a)   r06_engine_signoff
 07   both        top routed     +2.0      0          +16.9     1 edge    0     3,720.2       r07_pin_access
 08   citrine_pcl sign-off FAIL  +2.0      0          +15.1     1 edge    128   3,720.2       r08_top_signoff
+09   citrine_pcl sign-off OPEN  +2.9      0          +17.4     1 edge    0     3,561.2 (a)   r09_top_mesh
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -24,4 +25,5 @@ capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps.
 
-Pictures: ``engine_routed.png`` and ``top_final.png`` (run 07).
+Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
+``top_final_cells.png`` (run 09, the second without wires).
