@@ -27,13 +27,14 @@ check_stages = $(addprefix build/$(1)/,final/final.def route/routed.def cts/cts.
 .PHONY: checks checks-negative \
         check-scan check-scan-engine check-scan-top check-xprop check-xprop-engine check-xprop-top \
         check-slvt check-slvt-engine check-slvt-top check-utilization check-clocks check-clocks-engine \
-        check-clocks-top check-channels check-flat-timing \
+        check-clocks-top check-channels check-engine-gds check-flat-timing \
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
-        check-clocks-negative check-channels-negative check-flat-timing-negative
+        check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative
 
-checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-flat-timing
+checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
+        check-flat-timing
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
-                 check-clocks-negative check-channels-negative check-flat-timing-negative
+                 check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -131,6 +132,16 @@ check-channels:
 check-channels-negative:
 	@$(CHECK_NEGATIVE) --expect "is 12.420 um" -- python3 scripts/check_channels.py \
 	  --def $(CHECK_CASES)/channels_wide.def --macro-lef $(CHECK_CASES)/channels_engine.lef
+
+# the engines in the top's GDS, where the sign-off's drc does not draw the SRAM pins
+check-engine-gds:
+	@python3 scripts/check_engine_gds.py --top-gds $(CHECK_TOP)/final/final.gds --engine-gds $(CHECK_ENGINE)/final/final.gds
+
+check-engine-gds-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py shape-in-engine $(CHECK_TOP)/final/final.gds $(CHECK_ROOT)/negative/shape_in_engine.gds
+	@$(CHECK_NEGATIVE) --expect "top shapes inside the engines: 1 on M4" -- python3 scripts/check_engine_gds.py \
+	  --top-gds $(CHECK_ROOT)/negative/shape_in_engine.gds --engine-gds $(CHECK_ENGINE)/final/final.gds
 
 # setup and hold with the engines flat in the top
 CHECK_FLAT_MODES = $(foreach mode,func shift,--mode $(mode)=constraints/$(1)/$(mode).sdc)

@@ -6,7 +6,7 @@ through their abstract and timing views. The checks below cover what it does
 not measure: scan shift and the exit from test mode in gate simulation,
 unknown control outputs after reset, the SLVT share and utilization as the
 specification defines them, clocks and timing with the engines flat in the
-top, and the channels between engines.
+top, the channels between engines, and the engines inside the top's GDS.
 
 Each check is a make target that prints one line, PASS or FAIL, with its
 figure, and exits non-zero when it fails. A check that cannot run also fails:
@@ -32,6 +32,8 @@ Target                          Measures                                       L
 ``check-clocks-top``            the same with the engines flat, and registers  5% of the period
                                 on port paths against the mean arrival
 ``check-channels``              channels between neighbouring engines          10 um, no logic
+``check-engine-gds``            the engines in the top's GDS against the        equal, no top shape
+                                engine's own GDS
 ``check-flat-timing``           setup and hold with the engines flat, both     0 ps
                                 modes, SS and FF
 =============================== ============================================== ===================
@@ -167,6 +169,23 @@ channel must be at most 10 um wide and hold no logic cell (Citrine-PCL
 specification, Floorplan). Tap and fill cells that end the rows cut by the
 engines are counted in the figure and allowed. A hand-made DEF with two
 channels of 12.42 um and a buffer in a third must fail.
+
+Engines in the top's GDS
+------------------------
+
+The sign-off's ``drc`` at the top does not draw the SRAM pins inside the
+hardened engines, and marks the M4 pads of the engine grid's vias there,
+while the engine's own sign-off draws them and passes ``drc`` on the same
+engine GDS. This check stands in for the top's ``drc`` inside the engines.
+It reads the top's GDS and the engine's GDS, and requires that the engine
+cell in the top holds the same shapes and instances as the engine's own,
+cell by cell (library cells that the GDS merge copied under a suffixed name
+are compared with their originals). It also requires that the top draws no
+shape of its own on M1 to M4 or V1 to V4 more than 1 um inside any of the
+eight engine outlines. The 1 um band along each edge is the one the abstract
+shows in detail, where the top's wires may run and the top's ``drc`` judges
+them. A copy of the top's GDS with one M4 rectangle drawn in the middle of
+an engine must fail.
 
 Flat timing
 -----------

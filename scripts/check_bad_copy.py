@@ -25,15 +25,34 @@ def shorten_period(source, target, period):
     print(f"{target}: clk period {period}")
 
 
+def shape_in_engine(source, target, engine):
+    """Draw an M4 rectangle of the top's own in the middle of the first engine."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    placed = [inst for inst in top.each_inst() if inst.cell.name == engine]
+    if not placed:
+        sys.exit(f"check_bad_copy.py: no {engine} in {source}")
+    center = placed[0].bbox().center()
+    top.shapes(layout.layer(40, 0)).insert(db.Box(center.x, center.y, center.x + 400, center.y + 96))
+    layout.write(target)
+    print(f"{target}: M4 rectangle at {center.to_dtype(layout.dbu)} um in {placed[0].cell.name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period"))
+    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--period")
+    parser.add_argument("--engine", default="pcl_engine")
     args = parser.parse_args()
     if args.kind == "cut-scan-enable":
         cut_scan_enable(args.source, args.target)
+    elif args.kind == "shape-in-engine":
+        shape_in_engine(args.source, args.target, args.engine)
     else:
         shorten_period(args.source, args.target, args.period)
 
