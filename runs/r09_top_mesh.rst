@@ -72,3 +72,33 @@ the top's rows in runs/signoff.csv::
           fail rule/M4.W.3: 23476 of 'M4 vertical width may not be an even
           integer multiple of its minimum width' ... [open: tool: ...]
   SIGNOFF OPEN citrine_pcl (not signed off): 28 passed; open: drc
+
+``make signoff`` from a clean clone of commit 96ca264, with an empty HOME,
+rebuilt both levels from RTL to GDS in 41 minutes on 8 threads, ran both
+whole sign-offs and then the project's checks, and exited 0. Its top DEF is
+byte for byte the one signed off above. The engine's sign-off passed (27
+checks), the top's was OPEN on ``drc`` alone with 28 checks passed, and
+``record`` passed at both levels. The lock was not compared there, since the
+clone had no specification folder beside it. The own checks on that build:
+
+=================== ==========================================================
+Check               Result
+=================== ==========================================================
+check-scan          engine 8 chains of 308 to 309 flops, top 16 chains of
+                    1,437 to 1,440 flops; leaving test mode, no result before
+                    edge 30
+check-xprop         engine and top outputs known at every edge after reset
+check-slvt          engine 7.6%, top 18.1% of logic cells
+check-utilization   engine 51.1% routed, 46.4% placed
+check-clocks        top flat: skew 32.4 ps at SS, 34.8 ps at FF (limit 44.4)
+check-channels      6 channels of 5.67 um, no cells in them
+check-flat-timing   func SS setup +1.7 ps, func FF hold +15.1 ps, shift SS
+                    setup +5,075.6 ps, shift FF hold +15.1 ps
+check-engine-gds    8 engines equal to the engine GDS, no top shape inside
+                    (run afterwards on the same build, as the check was added
+                    after commit 96ca264)
+=================== ==========================================================
+
+Flat timing leaves the top 1.7 ps of setup at SS, against the 2.9 ps that
+the top's sign-off reads with the engines as timing views. That margin is
+thin, and any change to the top's layout must be timed flat again.
