@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000                  # twice the planned 13,000 of top logic, as a ceiling
+cells = 18000                  # twice the planned 9,000 of top logic after the first synthesis, as a ceiling
 
 [limits]
 ir_drop_pct = 2.5              # top share of the 3% budget; each engine holds 0.5
@@ -58,3 +58,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# top outline fixed at the base revision's RTL freeze: 1,195.02 x 200.88 um (240,055.6 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 240056

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                  # twice the planned 22,000, as a ceiling
+cells = 16000                  # twice the planned 8,000 after the first synthesis, as a ceiling
 
 [limits]
 ir_drop_pct = 0.5              # engine share of the 3% budget; the top holds 2.5
@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# engine outline fixed at the base revision's RTL freeze: 279.45 x 86.40 um (24,144.48 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 24145
