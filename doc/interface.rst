@@ -339,3 +339,69 @@ engine writes it without checks: a root or node write stores ``key_data[63:0]``,
 a low half is held, and a high half writes the held low half and
 ``key_data`` to its slot. The match outputs are held at 0 when
 ``match_valid`` is low.
+
+Final revision
+--------------
+
+The final revision adds a two-field cut, which takes bits from two key
+fields at one node. Everything above holds for it unchanged, ports and
+latency included, except the node word's format 3 and the checks on it.
+
+Two-field cut
+~~~~~~~~~~~~~
+
+Format 3 uses bits that the base revision reserves for the second field.
+
+============ ========== =========================================================
+Bits         Name       Content
+============ ========== =========================================================
+[1:0]        format     3 two-field cut
+[4:2]        field      first key field, 0 to 5
+[9:5]        offset     lowest bit of the first cut within its field, 0 to 31
+[13:10]      width      bits of the first cut, 0 to 8
+[21:14]      base       child base
+[24:22]      field2     second key field, 0 to 5
+[29:25]      offset2    lowest bit of the second cut within its field, 0 to 31
+[33:30]      width2     bits of the second cut, 0 to 8
+[63:34]      reserved   zero
+============ ========== =========================================================
+
+The two widths together are at most 8. Each cut is taken as in a
+single-field cut, and the first is placed above the second::
+
+    cut1  = (field  >> offset)  & ((1 << width)  - 1)
+    cut2  = (field2 >> offset2) & ((1 << width2) - 1)
+    child = (base + (cut1 << width2 | cut2)) mod 256
+
+A two-field cut at the root or at levels 1 to 4 addresses the next node
+level, and at level 5 a bucket, as a single-field cut does. Either width may
+be 0, which leaves that field out. With ``width2`` = 0 the node acts as a
+single-field cut, and with both widths 0 every key goes to ``base``. Both
+fields may be the same field.
+
+Formats 0 to 2 are unchanged, and must keep bits [33:22] at zero, as in the
+base revision. The root register holds bits [33:0] of the root word.
+
+Checks
+~~~~~~
+
+A root or node word is rejected with status 3, and nothing is written, when
+any of these holds:
+
+- format 0 to 2, and field above 5, width above 8, or any of bits [63:22] set
+  (the base revision's check)
+- format 3, and field or field2 above 5, width or width2 above 8, the two
+  widths together above 8, or any of bits [63:34] set
+
+The checks on every other target, and their order, are as in the base
+revision.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes a legal format 3 word to one engine's root, for example
+``0x3`` (both widths 0), and reads the acknowledgement. The base revision
+rejects it with status 3 and leaves the root as it was. The final revision
+writes it with status 1, so software then writes the root it wants. A
+lookup through a node of format 3 on the base revision, which can only meet
+one in an SRAM word that was never written, ends as at an empty node.

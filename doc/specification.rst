@@ -285,3 +285,62 @@ check reads such a copy under the top's wire as a blockage of another net.
 The abstract carries no via cuts, and eight pins are reached from inside
 the engine through a V4 within the pin. The top therefore places no V4 or
 V5 inside an engine and brings its wires to the M5 pins from the spine.
+
+Final revision
+--------------
+
+The final revision adds the two-field cut of the interface document to the
+root step and the five node levels, and the check of its node word to the
+top's configuration decoder. It is built as a change to the frozen base. The
+RTL, model and testbench changes are patches under ``eco/`` that make
+applies to a copy under ``build/final``. The engine is placed and routed
+again in the base outline with the base pins, and the top's decoder change
+is made on the routed top.
+
+Child-address step
+~~~~~~~~~~~~~~~~~~
+
+The even stage selects the second field and shifts it right by ``offset2``
+beside the first field's select, from the same key register. The low eight
+bits are registered as the second cut, together with ``width2``, which is
+forced to 0 unless the format is 3. A single-field cut then acts the same
+whatever its bits [33:22] hold.
+
+The odd stage masks both cuts by their widths, shifts the first cut left
+by ``width2`` (0 to 8) and ORs in the second, and adds the result to the
+base. The shift comes before the add, so it lengthens the critical path by
+three 2-to-1 multiplexer levels and an OR. ``take_cut`` is set by format 2
+or 3. The leaf-pointer and empty bypass and the configuration address
+select are unchanged.
+
+The root register widens from 22 to 34 bits.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's node-word check gains the format 3 branch of the interface
+document: ``field2`` above 5, ``width2`` above 8, the widths' 5-bit sum
+above 8, and bits [63:34]. The base branch stays as it is for formats 0 to
+2. This is some 25 gates before the status register, in a cycle that has
+more than 500 ps of slack.
+
+Estimates
+~~~~~~~~~
+
+The base engine leaves 5 points of utilization below the 56% allowed,
+about 170 um2 of cells in the outline's 3,780 um2 of free area. A field
+select and shift with its 8-bit register synthesizes to 17.6 um2 alone, the
+shift and OR of the odd stage to about 3 um2, and the 4-bit ``width2``
+register to about 1.5 um2. Six cut steps and the wider root register then
+add about 140 um2 at synthesis. Scan flops, buffering and hold repair grew
+the base engine's 1,191 um2 at synthesis to 1,948.7 um2 routed (runs 01 and
+05). Grown by 1.2 to 1.6 times, the addition takes 170 to 225 um2, at or
+over the headroom. The trial synthesis of the final
+engine (run 10) decides this before any layout, and a restriction of the
+second cut's encoding is the fallback if the area does not fit.
+
+The base engine's odd stage has 209.5 ps of setup slack at SS after hold
+repair on the node levels and 229.6 ps on the last level (run 05). Three
+multiplexer levels and an OR cost about 60 to 80 ps at SS, which leaves
+about 130 ps of slack. The even stage gains load on the key register's
+outputs only.
