@@ -361,13 +361,17 @@ Bits         Name       Content
 [13:10]      width      bits of the first cut, 0 to 8
 [21:14]      base       child base
 [24:22]      field2     second key field, 0 to 5
-[29:25]      offset2    lowest bit of the second cut within its field, 0 to 31
+[29:25]      offset2    lowest bit of the second cut within its field, 0, 8, 16 or 24
 [33:30]      width2     bits of the second cut, 0 to 8
 [63:34]      reserved   zero
 ============ ========== =========================================================
 
-The two widths together are at most 8. Each cut is taken as in a
-single-field cut, and the first is placed above the second::
+The two widths together are at most 8. The second cut starts on a byte of
+its field, so ``offset2`` is a multiple of 8. This keeps the second field's
+select to a byte select, which is what fits the final engine in the base
+engine's outline. Each cut is taken as in a single-field cut, with bits
+beyond the field's own width read as zero, and the first is placed above the
+second::
 
     cut1  = (field  >> offset)  & ((1 << width)  - 1)
     cut2  = (field2 >> offset2) & ((1 << width2) - 1)
@@ -391,7 +395,8 @@ any of these holds:
 - format 0 to 2, and field above 5, width above 8, or any of bits [63:22] set
   (the base revision's check)
 - format 3, and field or field2 above 5, width or width2 above 8, the two
-  widths together above 8, or any of bits [63:34] set
+  widths together above 8, ``offset2`` not a multiple of 8, or any of bits
+  [63:34] set
 
 The checks on every other target, and their order, are as in the base
 revision.
@@ -399,9 +404,17 @@ revision.
 Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Software writes a legal format 3 word to one engine's root, for example
-``0x3`` (both widths 0), and reads the acknowledgement. The base revision
-rejects it with status 3 and leaves the root as it was. The final revision
-writes it with status 1, so software then writes the root it wants. A
-lookup through a node of format 3 on the base revision, which can only meet
-one in an SRAM word that was never written, ends as at an empty node.
+Software writes a legal format 3 word (``0x3``, both widths 0) to a node
+level, for example level 1 word 0 of engine 0, after a reset and before it
+writes that engine's root, and reads the acknowledgement. The base revision
+rejects the word with status 3 and writes nothing. The final revision writes
+it with status 1. The root is still empty, so no lookup reaches the word,
+and the tree that software loads next overwrites it. A probe of the root
+itself would send every lookup of that engine through level 1 word 0 until
+the real root is written.
+
+A tree with two-field cuts that is loaded into a base part has every format
+3 word rejected, and the nodes above them then lead to stale words. Software
+must stop a tree load at the first status 3. A lookup through a node of
+format 3 on the base revision, which can only meet one in an SRAM word that
+was never written, ends as at an empty node.
