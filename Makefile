@@ -206,3 +206,4 @@ FORCE:
 
 include ci.mk
 include checks.mk
+include final.mk

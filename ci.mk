@@ -1,16 +1,21 @@
-# continuous integration: the RTL and testbench at both levels, the engine flow through
+# continuous integration: the RTL and testbench at both levels of both revisions, the engine flow through
 # placement with its stage gates and the equivalence proof, the early sign-off of both
 # levels, and the floorplan check of the placed engine
 
 CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-bench ci-early ci-floorplan
+.PHONY: ci ci-bench ci-final-bench ci-early ci-floorplan
 
-ci: ci-bench ci-flow ci-early ci-floorplan
+ci: ci-bench ci-final-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 	signoff run signoff/$(ENGINE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(ENGINE)
+
+# the final revision's sources are the base's with the patches in eco/ applied
+ci-final-bench: final-sources
+	signoff run signoff/$(TOP)_final.toml --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)_final
+	signoff run signoff/$(ENGINE)_final.toml --only lock,design,bench,mutants --out $(CI_OUT)/$(ENGINE)_final
 
 ci-early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/synth/netlist.v
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_DIR)/place/placed.def --out $(CI_OUT)/$(ENGINE)_early

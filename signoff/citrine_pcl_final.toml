@@ -1,0 +1,41 @@
+include = ["signoff/citrine_pcl_final.limits.toml", "signoff/citrine_pcl.power.toml"]
+design = "designs/citrine_pcl_final.json"
+
+[files]
+synth = "build/final/citrine_pcl/synth/netlist.v"
+def = "build/final/citrine_pcl/final/final.def"
+gds = "build/final/citrine_pcl/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "pcl_engine"
+lef = "build/pcl_engine/views/pcl_engine.lef"
+gds = "build/pcl_engine/final/final.gds"
+lib = { slow = "build/pcl_engine/views/pcl_engine_ss.lib", typical = "build/pcl_engine/views/pcl_engine_tt.lib", fast = "build/pcl_engine/views/pcl_engine_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/citrine_pcl/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/citrine_pcl/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "u_engine_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis; the flow puts a share of the top's flops ahead of each engine chain, so an engine's first scan input comes from a top flop in the netlist and from scan_in in the RTL, and is unused while scan_en is 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pin, released through the two-flop synchronizer"

@@ -1,0 +1,50 @@
+include = "signoff/pcl_engine_final.limits.toml"
+design = "designs/pcl_engine_final.json"
+
+[files]
+synth = "build/final/pcl_engine/synth/netlist.v"
+def = "build/final/pcl_engine/final/final.def"
+gds = "build/final/pcl_engine/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_engine/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
+
+# port budgets of the engine, derived in the specification from the top's registers beside its edge
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.18]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
