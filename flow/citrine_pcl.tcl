@@ -77,5 +77,10 @@ set reset_net rst_n
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+set result_gate_clock_pin u_egress.u_result_gate.u_cell/CLK
+set result_clock_delay_cell BUFx4_ASAP7_75t_L
+set result_clock_delay_cells 2
 set setup_margin 10
 set hold_margin 15
+set hold_trim_setup 50
+set hold_trim_keep 20

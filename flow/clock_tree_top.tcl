@@ -13,11 +13,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 clear_channels
 set_propagated_clock [all_clocks]
 
+# the result registers take their clock a few buffers late, because their data comes from the
+# column merges across half the die while their outputs keep over 200 ps of slack to the ports
+set result_gate_clock [get_pins $result_gate_clock_pin]
+for {set stage 0} {$stage < $result_clock_delay_cells} {incr stage} {
+  insert_buffer -buffer_cell $result_clock_delay_cell -load_pins $result_gate_clock -buffer_name result_clock_delay
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $::env(SDC)
 report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
 
 # setup at SS, hold at FF

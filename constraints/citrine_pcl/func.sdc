@@ -38,14 +38,16 @@ set_output_delay {*}$outside -min 0 $test_outputs
 
 # rst_n
 # rst_n falls at least 700 ps before the first edge of a reset (edge A). The ingress valid must be
-# low from edge A, so the pin to the first synchronizer's clear pins (140 ps), its clear to output
-# (up to 20 ps over its clock to output) and the path to the ingress valid (540 ps) share those
-# 700 ps. The result valid must be low from edge A + 1, so the pin to the second synchronizer in
-# the east column has the 700 ps, and its output to the result valid one period less the same 20 ps.
+# low from edge A, so the pin to the first synchronizer's clear pins (160 ps), its clear to output
+# (up to 20 ps over its clock to output) and the path to the ingress valid (520 ps) share those
+# 700 ps. The pin's run down the channel between engines 1 and 2 takes the larger share, since
+# the path to the ingress valid kept over 100 ps of its 540 on the earlier split. The result
+# valid must be low from edge A + 1, so the pin to the second synchronizer in the east column has
+# the 700 ps, and its output to the result valid one period less the same 20 ps.
 # The pin is asynchronous, so its delay counts from the clock port and not from the tree.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 700 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 140 -from [get_ports rst_n] -to [get_pins u_reset_sync.stage_*/RESETN]
+set_max_delay -ignore_clock_latency 160 -from [get_ports rst_n] -to [get_pins u_reset_sync.stage_*/RESETN]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 540 -from [get_cells u_reset_sync.stage_2*] -to [get_cells u_ingress.valid*]
+set_max_delay 520 -from [get_cells u_reset_sync.stage_2*] -to [get_cells u_ingress.valid*]
 set_max_delay 868.88 -from [get_cells u_reset_sync_result.stage_2*] -to [get_cells u_egress.res_valid*]
