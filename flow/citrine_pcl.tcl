@@ -80,7 +80,7 @@ set clock_max_skew 30
 set result_gate_clock_pin u_egress.u_result_gate.u_cell/CLK
 set result_clock_delay_cell BUFx4_ASAP7_75t_L
 set result_clock_delay_cells 2
-set setup_margin 10
+set setup_margin 30
 set hold_margin 15
 set hold_trim_setup 50
 set hold_trim_keep 20
