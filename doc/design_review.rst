@@ -138,3 +138,107 @@ the run records.
      - ``clk`` and ``rst_n`` enter from the north edge in the middle
        channel, and each engine column has its own reset register.
      - top timing sign-off
+   * - S5
+     - The plan gives no clock insertion budget, while the results leave
+       about 1 mm from the clock pin. At 650 ps of insertion at SS, 5% OCV
+       on both ends of a port or spine path costs about 65 ps of setup, and
+       the merge to the result registers lost 100 ps between two layouts
+       that differed in one blockage.
+     - medium
+     - The specification states the clock plan from the routed top: the
+       insertion to each engine pin, each engine's own insertion, and the
+       spread of the header and result registers against the mean arrival,
+       each with the check that holds it. The result registers take their
+       clock two buffers late, within the port-register limit.
+     - check-clocks-top, the top's timing sign-off (port skew), run 12's
+       flat timing of two layouts
+
+Final revision
+--------------
+
+The two-field cut changes the architecture, so its plan (the final
+revision's sections of the interface and the specification) went through
+the same review before its RTL, by a reviewer who had only the requirements
+and that plan. Cases F1 to F4 were faults and were fixed. Cases F5 to F9
+were worked through and hold, and each has a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Area against the headroom. The routed base leaves about 170 um2 below
+       56%, and the base grew 1.6 times from synthesis to routing. The
+       estimated 140 um2 at synthesis would then take about 229 um2 routed,
+       57.6%.
+     - high
+     - The second cut starts on a byte of its field (``offset2`` a
+       multiple of 8), which the interface states and the decoder checks.
+       Moving the shift into the even stage was rejected, because that stage
+       has 70.8 ps of slack at level 5.
+     - run 10 (trial synthesis, 55.4% to 55.9% predicted), run 11 (placed
+       final engine)
+   * - F2
+     - The revision probe wrote ``0x3`` into a live root, so every lookup of
+       that engine went to level 1 word 0 until the real root was written,
+       24 cycles or more.
+     - medium
+     - The probe writes a node-level word after reset, while the root is
+       still empty. Software stops a tree load at the first status 3.
+     - bench run ``reserved`` (probe at level 1 word 0 on both revisions)
+   * - F3
+     - The final engine gets a new clock tree, but the top changes only by a
+       functional ECO, so nothing held the final engine's insertion delay to
+       the base's, on which the top's tree is balanced.
+     - medium
+     - The final engine's insertion is compared with the base's at the same
+       stage, and the top's ECO rebalances the engine branches if the two
+       differ by more than the port-register limit.
+     - run 11 (insertion of both engines after the clock tree)
+   * - F4
+     - The budget of at least 150 ps on the child address named no
+       revision, and the final revision would fail it by design.
+     - low
+     - The row applies to the base. The final needs positive slack, and is
+       still timed with the reserve, so it is held to more.
+     - run 11 (child-address slack, root step included)
+   * - F5
+     - A format 3 write to a node level directly before or after a lookup
+       through that node, and a root write followed by a lookup.
+     - none
+     - Holds: each packet acts at its own stage, so the later lookup sees
+       the write and the earlier one does not.
+     - bench runs ``back_to_back`` and ``random``
+   * - F6
+     - A mixed tree: two-field cuts at the root and at level 5 (addressing a
+       bucket), single-field cuts, leaf pointers and empty nodes.
+     - none
+     - Holds.
+     - bench runs ``random`` and ``vectors`` against the model, run
+       ``compare`` (directed two-field paths at every level)
+   * - F7
+     - Widths 8 + 0, 0 + 8, 0 + 0 and 4 + 4 accepted, 8 + 1, 9 + 0 and 0 + 9
+       rejected, one field used twice, and an offset past the field's width.
+     - none
+     - Holds. The 0 + 8 case depends on the sum check, and the offset case
+       on the field reading zero beyond its width, which the interface
+       states.
+     - bench runs ``reserved`` and ``compare``
+   * - F8
+     - The base revision meets format 3, and the final a format 0 to 2 word
+       with bits [33:22] set.
+     - none
+     - Holds: the base rejects the write and walks a never-written format 3
+       word as empty, and the final rejects such a word.
+     - bench run ``reserved`` on both revisions
+   * - F9
+     - The top decoder's change made as a functional ECO on the routed top.
+     - none
+     - Holds: some 30 gates ahead of the status register, in a stage with
+       over 500 ps of slack.
+     - run 10 (top synthesis, 14 more cells)

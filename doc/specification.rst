@@ -136,6 +136,43 @@ so that the SRAMs and the registers that drive their address pins are
 clocked alike. The top's tree is balanced to the engines' internal insertion
 delay, which the engine's timing views carry.
 
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters the top from the north edge in the channel between engines 1
+and 2. The port budgets count from the mean clock arrival over every
+register of the block, so the plan is stated against that mean. The figures
+are those of the routed top of run 12 (layout 57), timed flat with both
+levels' own parasitics.
+
+=============================================== ============== ==============
+Figure                                          SS             FF
+=============================================== ============== ==============
+mean arrival over all registers                 643.0 ps       404.4 ps
+``clk`` to each engine's clock pin              411.7 to 418.6 266.3 to 269.9
+engine's own insertion, pin to register         217 to 244     127 to 146
+header registers against the mean               -8.0 to +7.0   -7.7 to +5.0
+result registers against the mean               +31.2 (mean)   +19.3 (mean)
+result registers against the mean, lowest       -22.8          -12.2
+=============================================== ============== ==============
+
+The result registers take their clock two buffers after the tree, through
+their clock gate's input, because their data comes from the column merges
+across half the die while their outputs keep about 200 ps of slack to the
+ports. They must stay within 5% of the period (44.4 ps) of the mean, the
+sign-off's limit for registers on port paths. Three buffers put them at
++58 ps, over it (run 12). Each engine's insertion depends only on the
+engine's own layout, and the final engine's is within 6 ps of the base's
+(run 11).
+
+Each figure is held by a check. The top's timing sign-off holds the port
+registers' spread (``port_skew``, at most 44.4 ps, 35.4 ps on layout 57) and
+the clock-pin slew. ``check-clocks-top`` measures the insertion per corner
+with the engines flat and holds every port register within the same limit.
+``check-clocks-engine`` reports the engine's own insertion and skew. The
+flat timing check holds setup and hold across both levels on the routed
+clock tree.
+
 Budgets
 -------
 
@@ -149,10 +186,10 @@ header input delay            400 ps
 result output delay           355 ps
 latency                       24 cycles (26 allowed)
 throughput                    one packet per cycle, 1.125 G lookups/s
-cells                         engine about 22,000, top about 13,000, block about 190,000
+cells                         engine about 8,000 and top about 9,000 at synthesis (7,713 and 8,926 in run 01 and the base top's synthesis), corrected from the customer's 22,000 and 13,000
 SLVT                          at most 35% of cells at each level
 static IR drop at TT          top 2.5%, engine 0.5%
-child-address setup slack     at least 150 ps at SS after hold repair
+child-address setup slack     base: at least 150 ps at SS after hold repair; final: positive
 ============================= ==================================================
 
 The engine's port budgets are the project's own. Its inputs come straight
@@ -233,8 +270,9 @@ edge keep their pins on track. The SRAMs take 20,365 um2. A first outline of
 284.58 um routed 1,904.5 um2 of cells at 45.1%, which gives a width of
 (1,904.5 / 0.51 + 20,365) / 86.40 = 278.9 um for 51%. The narrower outline
 added 2 to 4% of hold buffers, so the width is 5,175 sites, 279.45 um, where
-the engine routes at 51.6% (1,948.7 um2). The final revision's 8% more cells
-would bring it to 55.7%, within the 56% allowed. The width comes out of the
+the engine routed at 51.6% (1,948.7 um2, run 05) and routes at 51.1% now
+(1,929.5 um2, run 06 onward). The final revision's area is derived under
+Final revision. The width comes out of the
 node channels, now 3.24, 2.97 and 2.70 um, while the leaf channels keep
 3.13 um because they hold the routing hot spots.
 
@@ -300,16 +338,16 @@ is made on the routed top.
 Child-address step
 ~~~~~~~~~~~~~~~~~~
 
-The even stage selects the second field and shifts it right by ``offset2``
-beside the first field's select, from the same key register. The low eight
-bits are registered as the second cut, together with ``width2``, which is
-forced to 0 unless the format is 3. A single-field cut then acts the same
+The even stage selects the second field beside the first field's select,
+from the same key register, and takes the byte of it that ``offset2`` names.
+That byte is registered as the second cut, together with ``width2``, which
+is forced to 0 unless the format is 3. A single-field cut then acts the same
 whatever its bits [33:22] hold.
 
 The odd stage masks both cuts by their widths, shifts the first cut left
 by ``width2`` (0 to 8) and ORs in the second, and adds the result to the
 base. The shift comes before the add, so it lengthens the critical path by
-three 2-to-1 multiplexer levels and an OR. ``take_cut`` is set by format 2
+four 2-to-1 multiplexer levels (a shift of 0 to 8) and an OR. ``take_cut`` is set by format 2
 or 3. The leaf-pointer and empty bypass and the configuration address
 select are unchanged.
 
@@ -320,27 +358,39 @@ Configuration decoder
 
 The top's node-word check gains the format 3 branch of the interface
 document: ``field2`` above 5, ``width2`` above 8, the widths' 5-bit sum
-above 8, and bits [63:34]. The base branch stays as it is for formats 0 to
+above 8, ``offset2`` off a byte, and bits [63:34]. The base branch stays as it is for formats 0 to
 2. This is some 25 gates before the status register, in a cycle that has
 more than 500 ps of slack.
 
-Estimates
-~~~~~~~~~
+Area
+~~~~
 
-The base engine leaves 5 points of utilization below the 56% allowed,
-about 170 um2 of cells in the outline's 3,780 um2 of free area. A field
-select and shift with its 8-bit register synthesizes to 17.6 um2 alone, the
-shift and OR of the odd stage to about 3 um2, and the 4-bit ``width2``
-register to about 1.5 um2. Six cut steps and the wider root register then
-add about 140 um2 at synthesis. Scan flops, buffering and hold repair grew
-the base engine's 1,191 um2 at synthesis to 1,948.7 um2 routed (runs 01 and
-05). Grown by 1.2 to 1.6 times, the addition takes 170 to 225 um2, at or
-over the headroom. The trial synthesis of the final
-engine (run 10) decides this before any layout, and a restriction of the
-second cut's encoding is the fallback if the area does not fit.
+The routed base engine holds 1,929.5 um2 of cells in the outline's 3,779.5
+um2 of free area (51.1%), so the 56% allowed leaves 187 um2. Scan flops,
+buffering and hold repair grew the base from 1,191.3 um2 at synthesis to
+that routed area, 1.62 times, or 1.48 times without the taps, which the
+outline fixes.
 
-The base engine's odd stage has 209.5 ps of setup slack at SS after hold
-repair on the node levels and 229.6 ps on the last level (run 05). Three
-multiplexer levels and an OR cost about 60 to 80 ps at SS, which leaves
-about 130 ps of slack. The even stage gains load on the key register's
-outputs only.
+The trial synthesis of the final engine with a free ``offset2`` added 145.0
+um2 (run 10), which predicts 56.6% to 57.3% routed. A second field select
+of one byte synthesizes to 13.0 um2 with its register against 17.6 um2 for
+a free shift, so the interface restricts ``offset2`` to multiples of 8. The
+trial synthesis then adds 112.3 um2 and 81 registers, which predicts 55.4%
+to 55.9%. Moving the first cut's shift and the OR into the even stage would
+remove the 12 registers a step, but the even stage has 70.8 ps of setup
+slack at level 5 in the routed base, less than that logic takes.
+
+Placed in the base floorplan, the final engine reads 48.0% against the
+base's 46.4% at the same stage, and 54.2% against 50.4% after the clock
+tree and global route, and routes at 54.2% (run 11), 1.8 points under the
+56% allowed.
+
+Timing
+~~~~~~
+
+The engine's constraints keep the base's 150 ps reserve on the child
+address, so the final revision is held to it too, although it needs only
+positive slack there. At global route the final engine has 42.0 ps beyond
+the reserve on the node levels, against 45.7 ps for the base at the same
+stage, and 18.3 ps routed (run 11). Its worst child-address path now starts at the root step's
+``width_even`` and runs through the shift into the level 1 address.

@@ -168,6 +168,61 @@ on its own. The RTL has no delays, so the header at edge 6 is always taken
 and a late fall of ``rst_n`` never delays the result side. The checks allow
 both outcomes, but only one of each is seen.
 
+Final revision
+--------------
+
+The final revision's model and testbench are the base's with the patches
+``eco/model.patch`` and ``eco/bench.patch``, which make applies with
+``eco/rtl.patch`` to a copy under ``build/final``. The model takes the
+revision as a parameter (``base`` or ``final``), which sets the node word's
+check, the walk of format 3 and the width of the root register. With the
+model patch alone, ``gen_vectors.py --revision base`` writes the committed
+base stream byte for byte. In the copy, ``gen_vectors.py`` writes the final
+revision's stream by default: mixed trees of single-field and two-field
+cuts, leaf pointers and empty words at every level and at the root, widths
+of 0 and 8 in either field, and format 3 words that must be refused. In the
+stream of seed 1, 155 two-field words are written, 21 are refused, and 750
+of 774 lookups pass through a two-field cut.
+
+The final bench keeps the base's twelve runs and names. Three of them change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Run
+     - Final revision's checks
+     - Review case
+   * - ``+test=random +seed=1``
+     - The bench's own random trees include two-field cuts at every level.
+     - F5, F6
+   * - ``+test=reserved``
+     - Width pairs 8 + 0, 0 + 8, 0 + 0 and 4 + 4 are written and take
+       effect. 8 + 1, 9 + 0, 0 + 9, ``offset2`` off a byte, a set bit in
+       [63:34], and a set bit in [33:22] on formats 0 to 2 are refused with
+       status 3. ``0x3`` is written to level 1 word 0 after reset, as the
+       revision probe, and to the root, where it takes effect.
+     - F2, F7, F8
+   * - ``+test=compare``
+     - Adds directed two-field paths: every level 1 to 5 word rewritten in
+       every engine, every split of 8 bits between the two widths at the
+       root and levels 1 to 4, and the shift into buckets at level 5.
+     - F6, F7
+   * - ``+test=vectors``
+     - The final revision's stream and results from the patched model.
+     - F6
+
+On the final RTL, all twelve runs pass at both levels, in 2.2 s of
+simulation at the top and 1.7 s at the engine, and the mutants pass their
+bars (top 28 of 30 and 18 of 20, engine 27 of 30 and 20 of 20), as CI runs
+them with ``signoff run`` on the final configurations. Every mutant drawn in
+the two-field logic (the shift, the masks, the width-sum check and the
+second field's select) was caught. The survivors are those of the base
+listed below. The ``compare`` run takes about 35,000 cycles of its 40,000
+cycle watchdog. Because ``offset2`` falls on a byte, random trees use a
+``width2`` of 8 only with the second cut beyond its field, so a second cut
+of 8 live bits is exercised by ``compare`` alone.
+
 Surviving mutants
 -----------------
 
