@@ -29,12 +29,14 @@ check_stages = $(addprefix build/$(1)/,final/final.def route/routed.def cts/cts.
         check-slvt check-slvt-engine check-slvt-top check-utilization check-clocks check-clocks-engine \
         check-clocks-top check-channels check-engine-gds check-flat-timing \
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
-        check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative
+        check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
+        compare-engines compare-engines-negative
 
 checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
-        check-flat-timing
+        check-flat-timing compare-engines
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
-                 check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative
+                 check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
+                 compare-engines-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -163,3 +165,17 @@ check-flat-timing-negative:
 	@$(CHECK_NEGATIVE) --expect "setup -[0-9]" -- python3 scripts/check_flat_timing.py --top pcl_engine \
 	  --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
 	  --mode func=$(CHECK_ROOT)/negative/func_300ps.sdc --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/negative/flat_timing
+
+# engine pins and utilization of both revisions; the table in doc/ is this check's output
+CHECK_FINAL_ENGINE := build/final/pcl_engine
+COMPARE_ENGINES = python3 scripts/compare_engines.py --base-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
+  --base-def $(CHECK_ENGINE)/final/final.def --final-def $(CHECK_FINAL_ENGINE)/final/final.def \
+  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS))
+
+compare-engines: $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_FINAL_ENGINE)/final/final.def
+	@$(COMPARE_ENGINES) --final-lef $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef --table doc/engine_revisions.rst
+
+compare-engines-negative: $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_FINAL_ENGINE)/final/final.def
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py move-pin $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_ROOT)/negative/moved_pin.lef
+	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_ENGINES) --final-lef $(CHECK_ROOT)/negative/moved_pin.lef

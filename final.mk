@@ -90,3 +90,30 @@ $(eval $(call final_stage,cts,flow/clock_tree.tcl,$(FINAL_ENGINE_DIR)/place/plac
 $(eval $(call final_stage,route,flow/global_route.tcl,$(FINAL_ENGINE_DIR)/cts/cts.odb,global.odb,flow/checks.tcl flow/reports.tcl))
 $(eval $(call final_stage,route,flow/detailed_route.tcl,$(FINAL_ENGINE_DIR)/route/global.odb,routed.odb,))
 $(eval $(call final_stage,final,flow/finish.tcl,$(FINAL_ENGINE_DIR)/route/routed.odb,final.odb,flow/checks.tcl flow/reports.tcl))
+
+# final engine GDS, merged as the base engine's
+.PHONY: final-engine-gds
+final-engine-gds: $(FINAL_ENGINE_DIR)/final/final.gds
+$(FINAL_ENGINE_DIR)/final/final.def: $(FINAL_ENGINE_DIR)/final/final.odb
+$(FINAL_ENGINE_DIR)/final/final.gds.inputs: FORCE | $(FINAL_ENGINE_DIR)/final/final.def
+	@$(STAMP) $@ $(FINAL_ENGINE_DIR)/final/final.def scripts/merge_gds.py $(GDS_LEFS) $(GDS_CELLS)
+$(FINAL_ENGINE_DIR)/final/final.gds: $(FINAL_ENGINE_DIR)/final/final.gds.inputs
+	@echo "[$(ENGINE) final] gds"
+	@$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(FINAL_ENGINE_DIR)/final/final.def \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty '^fakeram_' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; exit 1; }
+
+# final engine views, a session for each corner, as the base engine's
+.PHONY: final-engine-views
+final-engine-views: $(FINAL_ENGINE_DIR)/views/$(ENGINE).lef
+$(FINAL_ENGINE_DIR)/views/views.inputs: FORCE | $(FINAL_ENGINE_DIR)/final/final.odb
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FINAL_ENGINE_DIR)/final/final.odb flow/views.tcl scripts/abstract_pin_obs.py $(FLOW_COMMON) final.mk flow/$(ENGINE).tcl constraints/$(ENGINE)/func.sdc "tools=$(TOOL_VERSIONS)"
+$(FINAL_ENGINE_DIR)/views/$(ENGINE).lef: $(FINAL_ENGINE_DIR)/views/views.inputs
+	@echo "[$(ENGINE) final] views"
+	@for corner in SS TT FF; do \
+	  export DESIGN=$(ENGINE) FLOW_SETTINGS=flow/$(ENGINE).tcl SDC=constraints/$(ENGINE)/func.sdc \
+	    IN=$(FINAL_ENGINE_DIR)/final/final.odb OUT_DIR=$(@D) VIEW_CORNER=$$corner && \
+	  $(call layout,flow/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+	@python3 scripts/abstract_pin_obs.py $(@D)/$(ENGINE).abstract.lef $@

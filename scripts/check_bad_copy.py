@@ -41,9 +41,22 @@ def shape_in_engine(source, target, engine):
     print(f"{target}: M4 rectangle at {center.to_dtype(layout.dbu)} um in {placed[0].cell.name}")
 
 
+def move_pin(source, target):
+    """Shift the first pin rectangle of a LEF by one M5 pitch along the edge."""
+    text = open(source).read()
+    match = re.search(r"^(\s*PIN (\S+).*?RECT\s+)(-?[\d.]+)(\s+-?[\d.]+\s+)(-?[\d.]+)", text, re.M | re.S)
+    if not match:
+        sys.exit(f"check_bad_copy.py: no pin rectangle in {source}")
+    x1 = float(match.group(3)) + 0.048
+    x2 = float(match.group(5)) + 0.048
+    moved = f"{match.group(1)}{x1:.3f}{match.group(4)}{x2:.3f}"
+    open(target, "w").write(text[:match.start()] + moved + text[match.end():])
+    print(f"{target}: pin {match.group(2)} moved by 0.048 um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine"))
+    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine", "move-pin"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--period")
@@ -51,6 +64,8 @@ def main():
     args = parser.parse_args()
     if args.kind == "cut-scan-enable":
         cut_scan_enable(args.source, args.target)
+    elif args.kind == "move-pin":
+        move_pin(args.source, args.target)
     elif args.kind == "shape-in-engine":
         shape_in_engine(args.source, args.target, args.engine)
     else:

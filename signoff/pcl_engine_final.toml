@@ -6,6 +6,13 @@ synth = "build/final/pcl_engine/synth/netlist.v"
 def = "build/final/pcl_engine/final/final.def"
 gds = "build/final/pcl_engine/final/final.gds"
 
+# the final engine is placed and routed again inside the base engine's floorplan, so that the top
+# takes it in the same place with every pin where the base engine had it
+[frozen]
+start = "build/pcl_engine/final/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision must close in the base engine's outline with every engine pin unmoved"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
