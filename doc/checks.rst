@@ -36,6 +36,9 @@ Target                          Measures                                       L
                                 engine's own GDS
 ``check-flat-timing``           setup and hold with the engines flat, both     0 ps
                                 modes, SS and FF
+``compare-engines``             every pin of the base and final engines, in    no pin moved,
+                                their abstracts and routed layouts, and both   added or removed;
+                                utilizations                                   56%
 =============================== ============================================== ===================
 
 ``make checks`` runs every check and ``make checks-negative`` every negative
@@ -202,3 +205,13 @@ netlist and parasitics that do not belong together. Slacks are in ps.
 Two negative runs must fail. One is a hand-made engine netlist without
 parasitics. The other is the engine's sign-off netlist and parasitics with a
 copy of its SDC at a 300 ps period, which needs the engine's sign-off run.
+
+Engine revisions
+----------------
+
+``compare-engines`` reads each pin's name, direction, layers and rectangles
+from both engines' abstracts (``pcl_engine.lef``) and from both routed DEFs,
+and fails on any pin that moved, was added or was removed, or on a final
+engine over 56%. It writes the table ``doc/engine_revisions.rst``. Its
+negative target moves the first pin of a copy of the final abstract by one
+M5 pitch, and the check then fails on it.

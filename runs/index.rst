@@ -18,12 +18,21 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 07   both        top routed     +2.0      0          +16.9     1 edge    0     3,720.2       r07_pin_access
 08   citrine_pcl sign-off FAIL  +2.0      0          +15.1     1 edge    128   3,720.2       r08_top_signoff
 09   citrine_pcl sign-off OPEN  +2.9      0          +17.4     1 edge    0     3,561.2 (a)   r09_top_mesh
+10   pcl_engine  synthesis      n/a       n/a        n/a       n/a       n/a   1,303.6 (b)   r10_final_trial
+11   pcl_engine  final, routed  +18.3     0          +10.0     13 edges  0     2,046.9       r11_final_engine_place
+12   citrine_pcl sign-off OPEN  +24.5     0          +19.4     8 edges   0     3,312.7 (a)   r12_top_setup
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
 capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
-marks the sign-off's cell area, which leaves out taps.
+marks the sign-off's cell area, which leaves out taps. (b) is the
+standard-cell area at synthesis. Runs 10 and 11 are
+of the final revision's engine, with the flow's own timing (run 11 holds the
+150 ps reserve on the child address, as the base does). The DRC column of
+runs 11 and 12 counts routing violations, and run 12's sign-off ``drc``
+stays open on 24,045 markers inside the engines, a 'tool:' item.
 
 Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
-``top_final_cells.png`` (run 09, the second without wires).
+``top_final_cells.png`` (run 09, the second without wires),
+``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11).

@@ -1,19 +1,19 @@
 name,figure,value
 citrine_pcl,bench_latency_cycles,24
 citrine_pcl,bench_lookups_per_kcycle,1000
-citrine_pcl,cell_area_um2,3561.21
+citrine_pcl,cell_area_um2,3312.71
 citrine_pcl,core_area_um2,240056
 citrine_pcl,die_area_um2,240056
 citrine_pcl,excepted_endpoints,18
 citrine_pcl,exceptions,9
-citrine_pcl,hold_slack_ns,0.017359
+citrine_pcl,hold_slack_ns,0.019412
 citrine_pcl,max_delays_ns,2.24888
 citrine_pcl,period_ns,0.88888
-citrine_pcl,power_mw,1122.43
-citrine_pcl,setup_slack_ns,0.002901
+citrine_pcl,power_mw,1121.38
+citrine_pcl,setup_slack_ns,0.024521
 citrine_pcl,synth_cells,8918
 citrine_pcl,timed_endpoints,15679
-citrine_pcl,wire_length_um,420797
+citrine_pcl,wire_length_um,412462
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1762.55
