@@ -32,4 +32,11 @@ ci-floorplan: $(ENGINE_DIR)/place/placed.def
 signoff:
 	$(MAKE) --no-print-directory signoff-engine
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-engine-final
 	$(MAKE) --no-print-directory checks
+
+# the final revision's engine in the base floorplan, to GDS and views, then its whole sign-off
+.PHONY: signoff-engine-final
+signoff-engine-final:
+	$(MAKE) --no-print-directory final-engine-gds final-engine-views LAYOUT_THREADS=8
+	signoff run signoff/$(ENGINE)_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ENGINE)_final

@@ -21,14 +21,15 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 10   pcl_engine  synthesis      n/a       n/a        n/a       n/a       n/a   1,303.6 (b)   r10_final_trial
 11   pcl_engine  final, routed  +18.3     0          +10.0     13 edges  0     2,046.9       r11_final_engine_place
 12   citrine_pcl sign-off OPEN  +24.5     0          +19.4     8 edges   0     3,312.7 (a)   r12_top_setup
+13   pcl_engine  sign-off PASS  +29.1     0          +9.4      13 edges  0     1,879.9 (a)   r13_final_engine_signoff
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
 capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
-standard-cell area at synthesis. Runs 10 and 11 are
-of the final revision's engine, with the flow's own timing (run 11 holds the
+standard-cell area at synthesis. Runs 10, 11 and 13 are
+of the final revision's engine, runs 10 and 11 with the flow's own timing (run 11 holds the
 150 ps reserve on the child address, as the base does). The DRC column of
 runs 11 and 12 counts routing violations, and run 12's sign-off ``drc``
 stays open on 24,045 markers inside the engines, a 'tool:' item.

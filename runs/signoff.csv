@@ -29,3 +29,18 @@ pcl_engine,setup_slack_ns,0.052837
 pcl_engine,synth_cells,7696
 pcl_engine,timed_endpoints,14065
 pcl_engine,wire_length_um,246013
+pcl_engine_final,bench_latency_cycles,24
+pcl_engine_final,bench_lookups_per_kcycle,1000
+pcl_engine_final,cell_area_um2,1879.95
+pcl_engine_final,core_area_um2,24144.5
+pcl_engine_final,die_area_um2,24144.5
+pcl_engine_final,excepted_endpoints,136
+pcl_engine_final,exceptions,3
+pcl_engine_final,hold_slack_ns,0.009396
+pcl_engine_final,max_delays_ns,0.73888
+pcl_engine_final,period_ns,0.88888
+pcl_engine_final,power_mw,137.951
+pcl_engine_final,setup_slack_ns,0.029132
+pcl_engine_final,synth_cells,8495
+pcl_engine_final,timed_endpoints,14389
+pcl_engine_final,wire_length_um,245722
