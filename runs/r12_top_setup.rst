@@ -112,3 +112,7 @@ within 35.4 ps of the mean. ``drc`` keeps the 'tool:' item of run 09, now
 the sign-off's marker list against the engines' placements). Every own check
 passes on it, ``check-flat-timing`` with func SS setup +22.6 ps and FF hold
 +15.1 ps, and ``check-engine-gds`` with the engines equal to the engine GDS.
+
+Not done: layouts 53, 55, 56 and 58 were timed by the sign-off's timing
+group alone and by the flat set-up above. They had no whole sign-off, and
+``check-engine-gds`` ran on layout 57 only.
