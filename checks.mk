@@ -30,13 +30,13 @@ check_stages = $(addprefix build/$(1)/,final/final.def route/routed.def cts/cts.
         check-clocks-top check-channels check-engine-gds check-flat-timing \
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-        compare-engines compare-engines-negative
+        compare-engines compare-engines-negative check-handoff-sdc-negative
 
 checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
         check-flat-timing compare-engines
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-                 compare-engines-negative
+                 compare-engines-negative check-handoff-sdc-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -179,3 +179,10 @@ compare-engines-negative: $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_FIN
 	@mkdir -p $(CHECK_ROOT)/negative
 	@python3 scripts/check_bad_copy.py move-pin $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_ROOT)/negative/moved_pin.lef
 	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_ENGINES) --final-lef $(CHECK_ROOT)/negative/moved_pin.lef
+
+# the hand-off constraints refuse a mode and corner whose budgets count from two registers
+check-handoff-sdc-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py two-references $(CHECK_TOP_SIGNOFF)/timing/func/SS/sta.tsv $(CHECK_ROOT)/negative/sta.tsv
+	@$(CHECK_NEGATIVE) --expect "2 reference pins" -- python3 scripts/handoff_sdc.py --sdc constraints/citrine_pcl/func.sdc \
+	  --tsv $(CHECK_ROOT)/negative/sta.tsv --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v --out $(CHECK_ROOT)/negative/func.sdc

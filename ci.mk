@@ -40,3 +40,40 @@ signoff:
 signoff-engine-final:
 	$(MAKE) --no-print-directory final-engine-gds final-engine-views LAYOUT_THREADS=8
 	signoff run signoff/$(ENGINE)_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ENGINE)_final
+
+# hand-off views of each revision from its layouts and whole sign-offs: GDS, netlist, SPEF at each
+# corner and an SDC for each mode and corner, at each level, and the engine's abstract and timing views
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+# handoff_level REVISION LEVEL BUILD SIGNOFF
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)/$(2)
+	@cp $(3)/final/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
+	@cp $(4)/layout/final.v $(HANDOFF)/$(1)/$(2)/$(2).v
+	@for corner in $(HANDOFF_CORNERS); do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  cp $(4)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$lower.spef || exit 1; \
+	  for mode in func shift; do \
+	    python3 scripts/handoff_sdc.py --sdc constraints/$(2)/$$mode.sdc --tsv $(4)/timing/$$mode/$$corner/sta.tsv \
+	      --netlist $(4)/layout/final.v --out $(HANDOFF)/$(1)/$(2)/$(2)_$${mode}_$$lower.sdc || exit 1; \
+	  done; \
+	done
+endef
+
+# handoff_views REVISION BUILD
+define handoff_views
+	@cp $(2)/views/$(ENGINE).lef $(HANDOFF)/$(1)/$(ENGINE)/$(ENGINE).lef
+	@for corner in ss tt ff; do cp $(2)/views/$(ENGINE)_$$corner.lib $(HANDOFF)/$(1)/$(ENGINE)/ || exit 1; done
+endef
+
+.PHONY: handoff
+handoff:
+	@rm -rf $(HANDOFF)
+	$(call handoff_level,base,$(TOP),$(TOP_DIR),build/signoff/$(TOP))
+	$(call handoff_level,base,$(ENGINE),$(ENGINE_DIR),build/signoff/$(ENGINE))
+	$(call handoff_views,base,$(ENGINE_DIR))
+	$(call handoff_level,final,$(ENGINE),$(FINAL_ENGINE_DIR),build/signoff/$(ENGINE)_final)
+	$(call handoff_views,final,$(FINAL_ENGINE_DIR))
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"

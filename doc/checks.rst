@@ -215,3 +215,13 @@ and fails on any pin that moved, was added or was removed, or on a final
 engine over 56%. It writes the table ``doc/engine_revisions.rst``. Its
 negative target moves the first pin of a copy of the final abstract by one
 M5 pitch, and the check then fails on it.
+
+Hand-off constraints
+--------------------
+
+``scripts/handoff_sdc.py`` writes each level's constraints for hand-off, with
+the register that the sign-off chose as the port budgets' reference in place
+of the sign-off's Tcl, for each mode and corner. It fails when the sign-off's
+timing facts of that mode and corner name more than one reference register,
+or when the register is not in the netlist. Its negative target gives one
+input delay of a copy of those facts another register.

@@ -67,73 +67,29 @@ document's reset section states. On layout 57 the block meets these budgets
 with +24.5 ps of setup and +19.4 ps of hold at its own sign-off, and +22.6
 ps and +15.1 ps timed flat with the engines (run 12).
 
-The block's constraints take the mean clock arrival from the sign-off's own
-Tcl at run time. A hand-off SDC with the resolved numbers is not written
-yet (see Open items).
+The block's own constraints find the register nearest the mean clock
+arrival with the sign-off's Tcl at run time. The hand-off constraints name
+that register instead, as the sign-off resolved it for each mode and
+corner, and read no other file. Timed in one session on layout 57 at SS,
+the hand-off SDC and the block's own give the same worst slacks (setup
++22.6 ps and hold +56.9 ps in that session's timer).
 
-Clock
------
+Hand-off views
+--------------
 
-There is one clock, ``clk``, at 1.125 GHz (888.88 ps) in ``func`` and
-100 MHz in ``shift``. The block's tree runs from the ``clk`` pin to every
-register. The mean arrival over all registers is 643.0 ps at SS and 404.4
-ps at FF, and each engine's clock pin is reached in 411.7 to 418.6 ps at SS
-(run 12). The header registers lie within 8 ps of the mean and the result
-registers about 31 ps after it, within the 44.4 ps that the sign-off allows
-for port registers. The final engine's clock latency is within 3.2 ps of
-the base engine's (run 13), so these figures hold for both revisions.
+``make handoff`` assembles, after ``make signoff``, one folder for each
+revision under ``build/handoff`` with a ``MANIFEST`` of SHA-256 sums:
 
-Reset and first accepted cycle
-------------------------------
-
-``rst_n`` is asserted asynchronously and must stay low across at least two
-rising edges of ``clk``. Counting edge 0 as the first edge that samples
-``rst_n`` high, headers at edges 0 to 5 are dropped with no result, a header
-at edge 6 may be dropped, and every header from edge 7 on is taken. The
-interface document gives the rest, including which results in flight are
-lost.
-
-Scan and test mode
-------------------
-
-The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,437
-to 1,440 flops each (base, layout 57), each made of four engine chains and a
-share of the top's flops. ``scan_en`` high shifts them and holds every SRAM
-chip enable low. ``test_mode`` high makes the internal reset follow
-``rst_n`` and holds the reset synchronizers clear, so leaving test mode
-always passes through a full reset. The configuration is lost after any scan
-session. The project's scan check shifts every chain and leaves test mode
-with a reset (``check-scan-top``).
-
-Supply
-------
-
-The block is fed as by flip-chip bumps. Each rail has its own 50 um bump
-grid, the VDD and VSS grids offset by 25 um in x and y, and each bump feeds
-the M9 straps under its 16 um pad (1,280 VDD and 1,240 VSS points over the
-die). M8 and M9 carry 1.6 um straps every 5.4 um for each rail, M7 straps
-join them to the engines' M6 supply pins and to the top's own grid.
-
-================== ============ ============ ==================================
-Level              IR budget    Measured     Run
-================== ============ ============ ==================================
-``citrine_pcl``    2.5%         1.93%        12 (base top, layout 57)
-``pcl_engine``     0.5%         0.346%       07 (base engine)
-``pcl_engine``     0.5%         0.324%       13 (final engine)
-================== ============ ============ ==================================
-
-The drops are static, at TT, with 3 mW for each active 256x64 SRAM and 5 mW
-for each 256x128, and add to at most 3%. The block draws about 1.12 W in the
-sign-off's power analysis of the workload run (base, layout 57).
-
-Routing and blockages
----------------------
-
-The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh
-over the whole die, so no chip-level wire can cross it. Inside the
-block, each engine routes on M1 to M6, and the top uses only M7 over the
-engines, with V4 blocked there. The channels between engines have no
-placement rows.
+====================== ================================================ ======================
+File                   Content                                          Revisions
+====================== ================================================ ======================
+``LEVEL.gds``          layout, SRAMs as black boxes                     base top, both engines
+``LEVEL.v``            netlist as signed off                            base top, both engines
+``LEVEL_C.spef``       parasitics at corner C (ss, tt, ff)              base top, both engines
+``LEVEL_M_C.sdc``      constraints for mode M (func, shift) at corner C base top, both engines
+``pcl_engine.lef``     engine abstract                                  both engines
+``pcl_engine_C.lib``   engine timing view at corner C                   both engines
+====================== ================================================ ======================
 
 Open items
 ----------
@@ -146,6 +102,5 @@ Open items
 - The final revision's top (the decoder change as a functional ECO on the
   base top, with the final engine's views) is not built. Every figure of the
   top above is the base revision's.
-- The hand-off views by make (GDS, abstract, Liberty at each corner,
-  netlist, SPEF and an SDC with resolved numbers) are not assembled yet. The
-  views exist in the build of each level.
+- The hand-off has no timing view of the whole block, and none of the final
+  revision's top.

@@ -54,9 +54,21 @@ def move_pin(source, target):
     print(f"{target}: pin {match.group(2)} moved by 0.048 um")
 
 
+def two_references(source, target):
+    """Give one input delay of a sign-off's timing facts another reference register."""
+    lines = open(source).read().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if line.startswith("sdc\tset_input_delay") and "-reference_pin\tpins:" in line:
+            lines[index] = re.sub(r"-reference_pin\tpins:[^\t]*", "-reference_pin\tpins:other/CLK", line)
+            open(target, "w").write("".join(lines))
+            print(f"{target}: line {index + 1} counts from other/CLK")
+            return
+    sys.exit(f"check_bad_copy.py: no referenced input delay in {source}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine", "move-pin"))
+    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine", "move-pin", "two-references"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--period")
@@ -64,6 +76,8 @@ def main():
     args = parser.parse_args()
     if args.kind == "cut-scan-enable":
         cut_scan_enable(args.source, args.target)
+    elif args.kind == "two-references":
+        two_references(args.source, args.target)
     elif args.kind == "move-pin":
         move_pin(args.source, args.target)
     elif args.kind == "shape-in-engine":
