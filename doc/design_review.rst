@@ -190,7 +190,8 @@ were worked through and hold, and each has a test.
      - medium
      - The probe writes a node-level word after reset, while the root is
        still empty. Software stops a tree load at the first status 3.
-     - bench run ``reserved`` (probe at level 1 word 0 on both revisions)
+     - bench run ``reserved`` (the probe at level 1 word 0 on the final
+       revision, and format 3 node words refused on the base)
    * - F3
      - The final engine gets a new clock tree, but the top changes only by a
        functional ECO, so nothing held the final engine's insertion delay to
