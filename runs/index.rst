@@ -22,6 +22,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 11   pcl_engine  final, routed  +18.3     0          +10.0     13 edges  0     2,046.9       r11_final_engine_place
 12   citrine_pcl sign-off OPEN  +24.5     0          +19.4     8 edges   0     3,312.7 (a)   r12_top_setup
 13   pcl_engine  sign-off PASS  +29.1     0          +9.4      13 edges  0     1,879.9 (a)   r13_final_engine_signoff
+14   all         sign-off       (12, 13)  0          (12, 13)  n/a       n/a   n/a           r14_clean_signoff
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
