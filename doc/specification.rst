@@ -347,20 +347,22 @@ whatever its bits [33:22] hold.
 The odd stage masks both cuts by their widths, shifts the first cut left
 by ``width2`` (0 to 8) and ORs in the second, and adds the result to the
 base. The shift comes before the add, so it lengthens the critical path by
-four 2-to-1 multiplexer levels (a shift of 0 to 8) and an OR. ``take_cut`` is set by format 2
-or 3. The leaf-pointer and empty bypass and the configuration address
-select are unchanged.
+four 2-to-1 multiplexer levels (a shift of 0 to 8) and an OR. ``take_cut``
+is set by format 2 or 3. The leaf-pointer and empty bypass and the
+configuration address select are unchanged.
 
-The root register widens from 22 to 34 bits.
+The root register widens from 22 to 34 bits, of which the three that hold
+the low bits of ``offset2`` are never read, so synthesis drops them.
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's node-word check gains the format 3 branch of the interface
 document: ``field2`` above 5, ``width2`` above 8, the widths' 5-bit sum
-above 8, ``offset2`` off a byte, and bits [63:34]. The base branch stays as it is for formats 0 to
-2. This is some 25 gates before the status register, in a cycle that has
-more than 500 ps of slack.
+above 8, ``offset2`` off a byte, and bits [63:34]. The base branch stays as
+it is for formats 0 to 2. The trial synthesis adds 14 cells to the top for
+it (run 10), ahead of the status register, in a cycle that has more than
+500 ps of slack.
 
 Area
 ~~~~
@@ -392,5 +394,7 @@ The engine's constraints keep the base's 150 ps reserve on the child
 address, so the final revision is held to it too, although it needs only
 positive slack there. At global route the final engine has 42.0 ps beyond
 the reserve on the node levels, against 45.7 ps for the base at the same
-stage, and 18.3 ps routed (run 11). Its worst child-address path now starts at the root step's
-``width_even`` and runs through the shift into the level 1 address.
+stage, and 18.3 ps routed (run 11). Its worst child-address path now starts
+at the root step's ``width_even`` and runs through the shift into the level
+1 address. The final engine's whole sign-off has +29.1 ps of setup and
++9.4 ps of hold (run 13).
