@@ -10,7 +10,7 @@ work=$4
 removed=$5
 constants=$6
 macro_libs=$7
-stages=$(dirname "$(dirname "$netlist")")/synth/stages
+stages=${EQUIV_STAGES:-$(dirname "$(dirname "$netlist")")/synth/stages}
 
 # eqcheck refuses paths through links and inputs in its own folder
 mkdir -p "$work"
