@@ -21,7 +21,7 @@ SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLD
 ENGINE_VIEW_SLOW := $(ENGINE_DIR)/views/$(ENGINE)_ss.lib
 
 STAMP := python3 scripts/stamp.py
-FLOW_COMMON := flow/common.tcl tools/tools.mk Makefile
+FLOW_COMMON := flow/common.tcl tools/tools.mk tools/layout_hooks.tcl Makefile
 
 .PHONY: all engine top engine-place top-place top-cts top-route top-gds top-power top-images signoff-top engine-route engine-gds engine-views images \
         ci ci-flow check-floorplan check-floorplan-negative equivalence signoff-engine clean-engine clean-top FORCE

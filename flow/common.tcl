@@ -1,6 +1,7 @@
 # shared by every layout stage
 set kit $::env(PLATFORM_DIR)
 source $::env(FLOW_SETTINGS)
+source tools/layout_hooks.tcl
 
 # technology, cells and macros, with one corner's Liberty
 proc read_kit {corner} {

@@ -8,8 +8,8 @@ routing_setup
 detailed_route -bottom_routing_layer M1 -top_routing_layer M6 -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter $route_iterations
 # timing on extracted wires: setup at SS, hold at FF, address select nets again left to their legs
 hold_out_address_nets 1
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $kit/rcx_patterns.rules] -route_args [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
+repair_on_routed_wires $setup_margin $hold_margin \
+  [list -ext_model_file $kit/rcx_patterns.rules] [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
 hold_out_address_nets 0
 
 detailed_route -check_only -output_drc $::env(OUT_DIR)/route_check.rpt

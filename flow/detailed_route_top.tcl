@@ -10,8 +10,8 @@ set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_
 detailed_route {*}$route_args -output_drc $::env(OUT_DIR)/route_drc.rpt
 
 # timing on extracted wires: setup at SS, hold at FF
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $kit/rcx_patterns.rules] -route_args [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
+repair_on_routed_wires $setup_margin $hold_margin \
+  [list -ext_model_file $kit/rcx_patterns.rules] [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
 
 set check $::env(OUT_DIR)/route_check.rpt
 detailed_route -check_only -output_drc $check

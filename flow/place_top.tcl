@@ -25,7 +25,7 @@ foreach register $engine_reset_registers {
     lappend long_nets [get_nets [$net getName]]
   }
 }
-set_net_routing -layers $long_net_layers $long_nets
+route_nets_on_layers $long_net_layers $long_nets
 
 # ports, slews, fanout and setup
 estimate_parasitics -placement
