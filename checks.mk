@@ -22,21 +22,33 @@ CHECK_ENGINE_SIGNOFF ?= build/signoff/pcl_engine
 CHECK_TOP_SIGNOFF ?= build/signoff/citrine_pcl
 
 # stages of a level, latest first
-check_stages = $(addprefix build/$(1)/,final/final.def route/routed.def cts/cts.def place/placed.def)
+CHECK_BUILD ?= build
+check_stages = $(addprefix $(CHECK_BUILD)/$(1)/,final/final.def route/routed.def cts/cts.def place/placed.def)
+CHECK_ENGINE_STAGES ?= $(call check_stages,pcl_engine)
+CHECK_TOP_STAGES ?= $(call check_stages,citrine_pcl)
+CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
 
-.PHONY: checks checks-negative \
+.PHONY: checks checks-final checks-negative \
         check-scan check-scan-engine check-scan-top check-xprop check-xprop-engine check-xprop-top \
         check-slvt check-slvt-engine check-slvt-top check-utilization check-clocks check-clocks-engine \
         check-clocks-top check-channels check-engine-gds check-flat-timing \
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-        compare-engines compare-engines-negative check-handoff-sdc-negative
+        compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative
+
+# the same checks on the final revision: its engine from build/final, its top the base top's
+# layout with the ECO (so the top's scan chains are the base top's), and their sign-off runs
+checks-final:
+	@$(MAKE) --no-print-directory checks CHECK_ROOT=build/checks/final CHECK_BUILD=build/final \
+	  CHECK_ENGINE=build/final/pcl_engine CHECK_TOP=build/final/citrine_pcl \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final \
+	  CHECK_TOP_CHAINS=build/citrine_pcl/scan/chains.txt CHECK_TOP_STAGES=build/final/citrine_pcl/final/final.def
 
 checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
-        check-flat-timing compare-engines
+        check-flat-timing compare-engines check-eco-proof
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-                 compare-engines-negative check-handoff-sdc-negative
+                 compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -48,7 +60,7 @@ check-scan-engine:
 
 check-scan-top:
 	@python3 scripts/check_scan.py --level top --netlist $(CHECK_TOP_SCAN_NETLIST) \
-	  --chains $(CHECK_TOP)/scan/chains.txt --engine-netlist $(CHECK_ENGINE_SCAN_NETLIST) \
+	  --chains $(CHECK_TOP_CHAINS) --engine-netlist $(CHECK_ENGINE_SCAN_NETLIST) \
 	  --engine-chains $(CHECK_ENGINE)/scan/chains.txt \
 	  --sram-models $(CHECK_SRAM_MODELS) --simulator $(CHECK_SIMULATOR) --work $(CHECK_ROOT)/scan_top
 
@@ -83,10 +95,10 @@ check-xprop-negative:
 check-slvt: check-slvt-engine check-slvt-top
 
 check-slvt-engine:
-	@python3 scripts/check_slvt.py --top pcl_engine $(call check_stages,pcl_engine) $(CHECK_ENGINE)/synth/netlist.v
+	@python3 scripts/check_slvt.py --top pcl_engine $(CHECK_ENGINE_STAGES) $(CHECK_ENGINE)/synth/netlist.v
 
 check-slvt-top:
-	@python3 scripts/check_slvt.py --top citrine_pcl $(call check_stages,citrine_pcl) $(CHECK_TOP)/synth/netlist.v
+	@python3 scripts/check_slvt.py --top citrine_pcl $(CHECK_TOP_STAGES) $(CHECK_TOP)/synth/netlist.v
 
 check-slvt-negative:
 	@$(CHECK_NEGATIVE) --expect "SLVT 40.0%" -- python3 scripts/check_slvt.py --top citrine_pcl \
@@ -95,7 +107,7 @@ check-slvt-negative:
 # engine utilization at each stage
 check-utilization:
 	@python3 scripts/check_utilization.py --top pcl_engine $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) \
-	  $(call check_stages,pcl_engine)
+	  $(CHECK_ENGINE_STAGES)
 
 check-utilization-negative:
 	@$(CHECK_NEGATIVE) --expect "60.0% \(limit 56%\)" -- python3 scripts/check_utilization.py --top pcl_engine \
@@ -129,7 +141,7 @@ check-clocks-negative:
 # channels between neighbouring engines
 check-channels:
 	@python3 scripts/check_channels.py --macro-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
-	  --def $(firstword $(wildcard $(call check_stages,citrine_pcl)) $(CHECK_TOP)/final/final.def)
+	  --def $(firstword $(wildcard $(CHECK_TOP_STAGES)) $(CHECK_TOP)/final/final.def)
 
 check-channels-negative:
 	@$(CHECK_NEGATIVE) --expect "is 12.420 um" -- python3 scripts/check_channels.py \
@@ -179,6 +191,30 @@ compare-engines-negative: $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_FIN
 	@mkdir -p $(CHECK_ROOT)/negative
 	@python3 scripts/check_bad_copy.py move-pin $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_ROOT)/negative/moved_pin.lef
 	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_ENGINES) --final-lef $(CHECK_ROOT)/negative/moved_pin.lef
+
+# the final top's patched netlist is proved equal to the final RTL, and a patch with one changed
+# endpoint left out is not
+ECO_DIR := build/final/citrine_pcl/eco
+ECO_NEGATIVE := $(CHECK_ROOT)/negative/eco
+CHECK_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+ECO_MACRO_LIBS_CHECK := $(CHECK_SRAM_LIBS) build/pcl_engine/views/pcl_engine_ss.lib
+ECO_LIBS := $(foreach vt,L R SL,--lib '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*') \
+  $(addprefix --lib ,$(ECO_MACRO_LIBS_CHECK))
+CHECK_ECO_PROOF = python3 scripts/check_eco_proof.py --rtl designs/citrine_pcl_final.json --top citrine_pcl \
+  --stages build/citrine_pcl/synth/stages $(addprefix --macro-lib ,$(ECO_MACRO_LIBS_CHECK))
+
+check-eco-proof: $(ECO_DIR)/patch.tcl
+	@$(CHECK_ECO_PROOF) --netlist $(ECO_DIR)/patched.v --work $(CHECK_ROOT)/eco_proof
+
+check-eco-proof-negative: $(ECO_DIR)/patch.tcl
+	@mkdir -p $(ECO_NEGATIVE)
+	@sed 1d $(ECO_DIR)/points.txt > $(ECO_NEGATIVE)/points.txt
+	@python3 scripts/eco_cones.py --base build/citrine_pcl/synth/netlist.v --new build/final/citrine_pcl/synth/netlist.v \
+	  $(ECO_LIBS) --macro pcl_engine --macro fakeram_256x64 --macro fakeram_256x128 --points $(ECO_NEGATIVE)/points.txt \
+	  --out $(ECO_NEGATIVE)/patch.json --tcl $(ECO_NEGATIVE)/patch.tcl --netlist $(ECO_NEGATIVE)/patched.v \
+	  --report $(ECO_NEGATIVE)/cones.txt > /dev/null
+	@$(CHECK_NEGATIVE) --expect "not proved equal" -- $(CHECK_ECO_PROOF) --netlist $(ECO_NEGATIVE)/patched.v \
+	  --work $(ECO_NEGATIVE)/proof
 
 # the hand-off constraints refuse a mode and corner whose budgets count from two registers
 check-handoff-sdc-negative:

@@ -117,3 +117,51 @@ $(FINAL_ENGINE_DIR)/views/$(ENGINE).lef: $(FINAL_ENGINE_DIR)/views/views.inputs
 	  $(call layout,flow/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
 	@python3 scripts/abstract_pin_obs.py $(@D)/$(ENGINE).abstract.lef $@
+
+# final top: the base top's routed layout with the configuration decoder's change as a functional
+# ECO. The changed endpoints are found by proof, their cones taken from the final synthesis and
+# the patched netlist proved equal to the final RTL (tools/eco_diff.sh); flow/eco_top.tcl then
+# brings the patch into the base top's routed DEF, read with the final engine's abstract.
+FINAL_ECO_DIR := $(FINAL_TOP_DIR)/eco
+FINAL_ENGINE_VIEW_SLOW := $(FINAL_ENGINE_DIR)/views/$(ENGINE)_ss.lib
+ECO_MACRO_LIBS := $(SRAM_LIBS) $(abspath $(ENGINE_VIEW_SLOW))
+ECO_INSTANCES := $(foreach n,0 1 2 3 4 5 6 7,u_engine_$(n))
+
+.PHONY: final-top-patch final-top-eco final-top-gds
+final-top-patch: $(FINAL_ECO_DIR)/patch.tcl
+final-top-eco: $(FINAL_TOP_DIR)/final/final.odb
+final-top-gds: $(FINAL_TOP_DIR)/final/final.gds
+
+$(FINAL_ECO_DIR)/patch.inputs: FORCE | $(FINAL_TOP_DIR)/synth/netlist.v $(TOP_DIR)/synth/netlist.v
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FINAL_TOP_FILES) $(TOP_DIR)/synth/netlist.v $(FINAL_TOP_DIR)/synth/netlist.v $(ENGINE_VIEW_SLOW) \
+	  scripts/eco_cones.py tools/eco_diff.sh tools/eco_points.py tools/equivalence.sh scripts/strip_ports.py "tools=$(TOOL_VERSIONS)"
+$(FINAL_ECO_DIR)/patch.tcl: $(FINAL_ECO_DIR)/patch.inputs
+	@echo "[$(TOP) final] changed cones, patch and its proof"
+	@tools/eco_diff.sh "$(FINAL_TOP_FILES)" $(TOP_DIR)/synth/netlist.v $(FINAL_TOP_DIR)/synth/netlist.v $(@D) \
+	  "$(ECO_MACRO_LIBS)" "$(ENGINE) $(FINAL_MACROS)" "$(ECO_INSTANCES)" > $(@D)/eco_diff.log 2>&1 \
+	  || { tail -20 $(@D)/eco_diff.log; exit 1; }
+	@cat $(@D)/result.txt
+
+$(FINAL_TOP_DIR)/final/final.inputs: FORCE | $(FINAL_ECO_DIR)/patch.tcl $(TOP_DIR)/final/final.def $(FINAL_ENGINE_DIR)/views/$(ENGINE).lef
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FINAL_ECO_DIR)/patch.tcl $(TOP_DIR)/final/final.def $(FINAL_ENGINE_DIR)/views/$(ENGINE).lef \
+	  $(FINAL_ENGINE_DIR)/views/$(ENGINE)_ss.lib $(FINAL_ENGINE_DIR)/views/$(ENGINE)_ff.lib \
+	  flow/eco_top.tcl $(TOP_CHECKS) $(FLOW_COMMON) final.mk flow/$(TOP).tcl constraints/$(TOP)/func.sdc "tools=$(TOOL_VERSIONS)"
+$(FINAL_TOP_DIR)/final/final.odb: $(FINAL_TOP_DIR)/final/final.inputs
+	@echo "[$(TOP) final] eco: flow/eco_top.tcl"
+	@export DESIGN=$(TOP) FLOW_SETTINGS=flow/$(TOP).tcl SDC=constraints/$(TOP)/func.sdc BUILD_ROOT=$(abspath $(FINAL_DIR)) \
+	  IN_DEF=$(TOP_DIR)/final/final.def PATCH=$(FINAL_ECO_DIR)/patch.tcl OUT_DB=$@ OUT_DIR=$(@D) && \
+	  $(call layout,flow/eco_top.tcl,$(@D)/eco.log)
+$(FINAL_TOP_DIR)/final/final.def: $(FINAL_TOP_DIR)/final/final.odb
+
+# final top GDS: as the base top's, with the final engine's GDS and abstract
+FINAL_TOP_GDS_LEFS := $(GDS_LEFS) $(abspath $(FINAL_ENGINE_DIR)/views/$(ENGINE).lef)
+FINAL_TOP_GDS := $(GDS_CELLS) $(FINAL_ENGINE_DIR)/final/final.gds
+$(FINAL_TOP_DIR)/final/final.gds.inputs: FORCE | $(FINAL_TOP_DIR)/final/final.def $(FINAL_ENGINE_DIR)/final/final.gds
+	@$(STAMP) $@ $(FINAL_TOP_DIR)/final/final.def scripts/merge_gds.py $(FINAL_TOP_GDS_LEFS) $(FINAL_TOP_GDS)
+$(FINAL_TOP_DIR)/final/final.gds: $(FINAL_TOP_DIR)/final/final.gds.inputs
+	@echo "[$(TOP) final] gds"
+	@$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(FINAL_TOP_DIR)/final/final.def \
+	  $(addprefix --lef ,$(FINAL_TOP_GDS_LEFS)) $(addprefix --gds ,$(FINAL_TOP_GDS)) --empty '^fakeram_' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -5 $(@D)/gds.log; exit 1; }

@@ -84,3 +84,7 @@ set setup_margin 30
 set hold_margin 15
 set hold_trim_setup 50
 set hold_trim_keep 20
+# functional ECO of the final revision: setup aimed for where the edit costs slack
+set eco_setup_margin 20
+# the patch is a hundred cells: area is cheap against period here
+set eco_area_per_period 20

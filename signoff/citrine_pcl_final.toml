@@ -6,6 +6,15 @@ synth = "build/final/citrine_pcl/synth/netlist.v"
 def = "build/final/citrine_pcl/final/final.def"
 gds = "build/final/citrine_pcl/final/final.gds"
 
+# The final top is the base top's routed layout with the configuration decoder's change made as
+# a functional ECO (make final-top-eco): the changed registers' cones come from the final
+# synthesis, the gates that then drive nothing are swept, and nothing else moves.
+[frozen]
+start = "build/citrine_pcl/final/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_10015_", "_14673_", "_14674_", "_14675_", "_14676_", "_14677_", "_14678_", "_14679_", "_14680_", "_14681_", "_14682_", "load_slew20967", "rebuffer6683"]
+reason = "the final revision keeps the base top's pins, outline, placement and clock tree; the cells under except are the base gates and buffers that the ECO left without a load and swept (build/final/citrine_pcl/final/eco_cells.txt lists them), so they are removed, not moved"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
@@ -16,9 +25,9 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "pcl_engine"
-lef = "build/pcl_engine/views/pcl_engine.lef"
-gds = "build/pcl_engine/final/final.gds"
-lib = { slow = "build/pcl_engine/views/pcl_engine_ss.lib", typical = "build/pcl_engine/views/pcl_engine_tt.lib", fast = "build/pcl_engine/views/pcl_engine_ff.lib" }
+lef = "build/final/pcl_engine/views/pcl_engine.lef"
+gds = "build/final/pcl_engine/final/final.gds"
+lib = { slow = "build/final/pcl_engine/views/pcl_engine_ss.lib", typical = "build/final/pcl_engine/views/pcl_engine_tt.lib", fast = "build/final/pcl_engine/views/pcl_engine_ff.lib" }
 
 [[mode]]
 name = "func"
