@@ -207,3 +207,4 @@ FORCE:
 include ci.mk
 include checks.mk
 include final.mk
+include views.mk

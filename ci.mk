@@ -33,13 +33,22 @@ signoff:
 	$(MAKE) --no-print-directory signoff-engine
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-engine-final
+	$(MAKE) --no-print-directory signoff-top-final
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-final
 
 # the final revision's engine in the base floorplan, to GDS and views, then its whole sign-off
 .PHONY: signoff-engine-final
 signoff-engine-final:
 	$(MAKE) --no-print-directory final-engine-gds final-engine-views LAYOUT_THREADS=8
 	signoff run signoff/$(ENGINE)_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(ENGINE)_final
+
+# the final revision's top: the base top's routed layout with the ECO, with the final engine's
+# views, then its whole sign-off
+.PHONY: signoff-top-final
+signoff-top-final:
+	$(MAKE) --no-print-directory final-top-gds top-views final-top-views LAYOUT_THREADS=8
+	signoff run signoff/$(TOP)_final.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)_final
 
 # hand-off views of each revision from its layouts and whole sign-offs: GDS, netlist, SPEF at each
 # corner and an SDC for each mode and corner, at each level, and the engine's abstract and timing views
@@ -67,13 +76,22 @@ define handoff_views
 	@for corner in ss tt ff; do cp $(2)/views/$(ENGINE)_$$corner.lib $(HANDOFF)/$(1)/$(ENGINE)/ || exit 1; done
 endef
 
+# handoff_top_views REVISION BUILD: the block's own abstract and timing views, for the chip
+define handoff_top_views
+	@cp $(2)/views/$(TOP).lef $(HANDOFF)/$(1)/$(TOP)/$(TOP).lef
+	@for corner in ss tt ff; do cp $(2)/views/$(TOP)_$$corner.lib $(HANDOFF)/$(1)/$(TOP)/ || exit 1; done
+endef
+
 .PHONY: handoff
 handoff:
 	@rm -rf $(HANDOFF)
 	$(call handoff_level,base,$(TOP),$(TOP_DIR),build/signoff/$(TOP))
 	$(call handoff_level,base,$(ENGINE),$(ENGINE_DIR),build/signoff/$(ENGINE))
 	$(call handoff_views,base,$(ENGINE_DIR))
+	$(call handoff_top_views,base,$(TOP_DIR))
+	$(call handoff_level,final,$(TOP),$(FINAL_TOP_DIR),build/signoff/$(TOP)_final)
 	$(call handoff_level,final,$(ENGINE),$(FINAL_ENGINE_DIR),build/signoff/$(ENGINE)_final)
 	$(call handoff_views,final,$(FINAL_ENGINE_DIR))
+	$(call handoff_top_views,final,$(FINAL_TOP_DIR))
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"

@@ -216,6 +216,17 @@ engine over 56%. It writes the table ``doc/engine_revisions.rst``. Its
 negative target moves the first pin of a copy of the final abstract by one
 M5 pitch, and the check then fails on it.
 
+ECO proof
+---------
+
+``check-eco-proof`` runs the project's equivalence script on the netlist that
+the final top's ECO step writes beside its patch (the base top's synthesis
+netlist, with the changed registers' cones from the final synthesis and the
+gates left without a load swept) against the final RTL, with the scan
+outputs removed and the scan enable held at 0. Only a proof passes. Its
+negative target builds the same patch with one of the nine changed
+registers left out, and the proof then fails on it.
+
 Hand-off constraints
 --------------------
 

@@ -239,7 +239,15 @@ were worked through and hold, and each has a test.
      - bench run ``reserved`` on both revisions
    * - F9
      - The top decoder's change made as a functional ECO on the routed top.
-     - none
-     - Holds: some 30 gates ahead of the status register, in a stage with
-       over 500 ps of slack.
-     - run 10 (top synthesis, 14 more cells)
+       The review expected some 30 gates ahead of the status register, in a
+       stage with over 500 ps of slack; the ECO found otherwise.
+     - medium
+     - The changed cones end at nine registers: the eight engine-select
+       bits of the decoder and one status bit of the result line in the
+       east column, which the west column's header registers feed across
+       the die. Their cones in the final synthesis are 92 gates, and placed
+       and routed as they came they missed setup by 396 ps. Repair on the
+       new cones alone (64 buffers and sizes, every base cell held) brought
+       them to +6.3 ps in the flow. The review's slack figure was wrong;
+       the case holds only with that repair.
+     - run 15 (ECO, its proof and the final top's whole sign-off)
