@@ -23,3 +23,12 @@ endef
 
 $(eval $(call top_views,$(TOP_DIR),$(abspath build),$(ENGINE_DIR)/views/$(ENGINE).lef $(ENGINE_DIR)/views/$(ENGINE)_ss.lib))
 $(eval $(call top_views,$(FINAL_TOP_DIR),$(abspath $(FINAL_DIR)),$(FINAL_ENGINE_DIR)/views/$(ENGINE).lef $(FINAL_ENGINE_DIR)/views/$(ENGINE)_ss.lib))
+
+# pictures of the final top: the die as openroad draws it, and where the ECO's cells sit
+.PHONY: final-top-images
+final-top-images: $(FINAL_TOP_DIR)/final/final.def
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) FLOW_SETTINGS=flow/$(TOP).tcl BUILD_ROOT=$(abspath $(FINAL_DIR)) \
+	  BUILD_DIR=$(FINAL_TOP_DIR) openroad -exit -no_splash -no_init flow/images_eco.tcl > $(FINAL_TOP_DIR)/images.log 2>&1 \
+	  || { tail -5 $(FINAL_TOP_DIR)/images.log; exit 1; }
+	@$(PYTHON_EXE) scripts/eco_picture.py --def $(FINAL_TOP_DIR)/final/final.def --cells $(FINAL_TOP_DIR)/final/eco_cells.txt \
+	  --macro-size 279.45 86.40 --out $(FINAL_TOP_DIR)/images/eco_placement.png

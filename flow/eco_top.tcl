@@ -187,6 +187,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and so do their nets, but for those that the patch reads or adds: the source nets may take
+# buffers for the new loads
+set free_nets {}
+dict for {name net} $nets {
+  dict set free_nets [$net getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 
 # each new gate starts at the mean of the pins that it connects, new gates' own places
 # taken from the previous round, and the router's session places it legally
@@ -260,12 +273,16 @@ puts "eco: routed: $result"
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
 set check $out/route_check.rpt
 detailed_route -check_only -output_drc $check
+file copy -force $check $out/route_check_first.rpt
 set left [reroute_violations $check $reroute_rounds {*}$route_args -output_drc $out/route_reroute_drc.rpt]
 puts "route: $left violations left"
 
