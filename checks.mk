@@ -36,16 +36,19 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
         compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative
 
-# the same checks on the final revision: its engine from build/final, its top the base top's
+# the checks of each level, then those of the project as a whole
+CHECKS_LEVELS := check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
+  check-flat-timing
+
+# the level checks on the final revision: its engine from build/final, its top the base top's
 # layout with the ECO (so the top's scan chains are the base top's), and their sign-off runs
 checks-final:
-	@$(MAKE) --no-print-directory checks CHECK_ROOT=build/checks/final CHECK_BUILD=build/final \
+	@$(MAKE) --no-print-directory $(CHECKS_LEVELS) CHECK_ROOT=build/checks/final CHECK_BUILD=build/final \
 	  CHECK_ENGINE=build/final/pcl_engine CHECK_TOP=build/final/citrine_pcl \
 	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final \
 	  CHECK_TOP_CHAINS=build/citrine_pcl/scan/chains.txt CHECK_TOP_STAGES=build/final/citrine_pcl/final/final.def
 
-checks: check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
-        check-flat-timing compare-engines check-eco-proof
+checks: $(CHECKS_LEVELS) compare-engines check-eco-proof
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
                  compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative
