@@ -247,7 +247,7 @@ were worked through and hold, and each has a test.
        east column, which the west column's header registers feed across
        the die. Their cones in the final synthesis are 92 gates, and placed
        and routed as they came they missed setup by 396 ps. Repair on the
-       new cones alone (64 buffers and sizes, every base cell held) brought
-       them to +6.3 ps in the flow. The review's slack figure was wrong;
+       new cones alone (58 buffers and sizes, every base cell and net but
+       the cones' sources held) brought them to +7.5 ps in the flow. The review's slack figure was wrong;
        the case holds only with that repair.
      - run 15 (ECO, its proof and the final top's whole sign-off)

@@ -83,24 +83,32 @@ revision under ``build/handoff`` with a ``MANIFEST`` of SHA-256 sums:
 ====================== ================================================ ======================
 File                   Content                                          Revisions
 ====================== ================================================ ======================
-``LEVEL.gds``          layout, SRAMs as black boxes                     base top, both engines
-``LEVEL.v``            netlist as signed off                            base top, both engines
-``LEVEL_C.spef``       parasitics at corner C (ss, tt, ff)              base top, both engines
-``LEVEL_M_C.sdc``      constraints for mode M (func, shift) at corner C base top, both engines
+``LEVEL.gds``          layout, SRAMs as black boxes                     both tops, both engines
+``LEVEL.v``            netlist as signed off                            both tops, both engines
+``LEVEL_C.spef``       parasitics at corner C (ss, tt, ff)              both tops, both engines
+``LEVEL_M_C.sdc``      constraints for mode M (func, shift) at corner C both tops, both engines
 ``pcl_engine.lef``     engine abstract                                  both engines
 ``pcl_engine_C.lib``   engine timing view at corner C                   both engines
+``citrine_pcl.lef``    the block's abstract                             both tops
+``citrine_pcl_C.lib``  the block's timing view at corner C              both tops
 ====================== ================================================ ======================
+
+Each timing view is written in a session of its own for its corner, from the
+level's ``func`` constraints without the ``set_driving_cell`` lines, so
+that no view takes another corner's delays and no arc counts the clock
+port's driver. The block's views are timed through the engines' own views,
+and are meant for placing the block in the chip and for timing the chip's
+paths to its ports; the block's own sign-off and flat timing (run 12, and
+run 15 for the final) are the reference for its inside.
 
 Open items
 ----------
 
-- The top's sign-off ``drc`` stays open on 24,045 ``M4.W.3`` markers, every
-  one inside an engine, listed as a fault of the sign-off command. The
-  engine's own ``drc`` passes on the same engine GDS, and
-  ``check-engine-gds`` shows that the block's GDS holds that engine GDS
-  unchanged.
-- The final revision's top (the decoder change as a functional ECO on the
-  base top, with the final engine's views) is not built. Every figure of the
-  top above is the base revision's.
-- The hand-off has no timing view of the whole block, and none of the final
-  revision's top.
+- Both tops' sign-off ``drc`` stays open on ``M4.W.3`` markers, 24,045 on
+  the base top and 23,730 on the final, every one inside an engine, listed
+  as a fault of the sign-off command. Each engine's own ``drc`` passes on the
+  same engine GDS, and ``check-engine-gds`` shows that each block's GDS holds
+  that engine GDS unchanged.
+- The final top is the base top's layout with a functional ECO: its figures
+  above are the base top's where the ECO leaves them (outline, pins, bumps,
+  clock tree, budgets), and run 15 gives its own timing and drop.

@@ -223,6 +223,15 @@ cycle watchdog. Because ``offset2`` falls on a byte, random trees use a
 ``width2`` of 8 only with the second cut beyond its field, so a second cut
 of 8 live bits is exercised by ``compare`` alone.
 
+The final top's layout netlist is the base top's with an ECO patch (run
+15). Before layout, the base top's synthesis netlist with the patch is
+proved equal to the final RTL (``check-eco-proof``, which fails on a patch
+with one changed register left out). The final top's whole sign-off then
+ran its ``equiv``, ``rtl`` and gate-level ``gatesim`` checks on the routed
+netlist, with the final engine's views, and the bench in the final
+configuration; ``make checks-final`` runs scan shift with the exit from test
+mode, the unknown-output check and the flat timing on the final revision.
+
 Surviving mutants
 -----------------
 

@@ -23,6 +23,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 12   citrine_pcl sign-off OPEN  +24.5     0          +19.4     8 edges   0     3,312.7 (a)   r12_top_setup
 13   pcl_engine  sign-off PASS  +29.1     0          +9.4      13 edges  0     1,879.9 (a)   r13_final_engine_signoff
 14   all         sign-off       (12, 13)  0          (12, 13)  n/a       n/a   n/a           r14_clean_signoff
+15   citrine_pcl sign-off OPEN  +24.5     0          +19.4     0         0     3,325.2 (a)   r15_final_top_eco
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -30,11 +31,12 @@ capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
-of the final revision's engine, runs 10 and 11 with the flow's own timing (run 11 holds the
+of the final revision's engine, run 15 of its top (an ECO of run 12's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
 150 ps reserve on the child address, as the base does). The DRC column of
 runs 11 and 12 counts routing violations, and run 12's sign-off ``drc``
 stays open on 24,045 markers inside the engines, a 'tool:' item.
 
 Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 ``top_final_cells.png`` (run 09, the second without wires),
-``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11).
+``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11),
+``final_top.png`` and ``final_top_eco_cells.png`` (run 15).

@@ -14,6 +14,21 @@ citrine_pcl,setup_slack_ns,0.024521
 citrine_pcl,synth_cells,8918
 citrine_pcl,timed_endpoints,15679
 citrine_pcl,wire_length_um,412462
+citrine_pcl_final,bench_latency_cycles,24
+citrine_pcl_final,bench_lookups_per_kcycle,1000
+citrine_pcl_final,cell_area_um2,3325.2
+citrine_pcl_final,core_area_um2,240056
+citrine_pcl_final,die_area_um2,240056
+citrine_pcl_final,excepted_endpoints,18
+citrine_pcl_final,exceptions,9
+citrine_pcl_final,hold_slack_ns,0.019412
+citrine_pcl_final,max_delays_ns,2.24888
+citrine_pcl_final,period_ns,0.88888
+citrine_pcl_final,power_mw,1123.75
+citrine_pcl_final,setup_slack_ns,0.024549
+citrine_pcl_final,synth_cells,8932
+citrine_pcl_final,timed_endpoints,15679
+citrine_pcl_final,wire_length_um,416142
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1762.55
