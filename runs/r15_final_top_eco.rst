@@ -114,6 +114,22 @@ rows to ``signoff.csv``. ``frozen`` passed its six items with 150 cells
 added, the 13 listed removed, none resized or moved, and 5,322 nets whose
 wires differ from the base's.
 
+Excerpt of the recording run::
+
+  PASS  equiv        6 of 6 items passed, 47 s
+  PASS  rtl          6 of 6 items passed, 187 s
+  PASS  frozen       6 of 6 items passed, 192 s
+          note: placement: frozen.except allows 13 changes
+  PASS  slack        39 of 39 items passed, 1157 s
+  PASS  clocks       10 of 10 items passed, 1388 s
+  PASS  ir           2 of 2 items passed, 1620 s
+  PASS  routing      6 of 6 items passed, 1649 s
+  OPEN  drc          3 of 4 items passed, 1908 s
+          fail rule/M4.W.3: 23730 of 'M4 vertical width may not be an even integer
+          multiple of its minimum width' at (48.74, 81.17) in citrine_pcl, ...
+  SIGNOFF OPEN citrine_pcl_final (not signed off): 29 passed; open: drc;
+          not applicable: antenna, rebuilt, faults, record
+
 =============================== ============== ==============
 Figure (sign-off)               Base top (12)  Final top
 =============================== ============== ==============
