@@ -108,7 +108,9 @@ Open items
   the base top and 23,730 on the final, every one inside an engine, listed
   as a fault of the sign-off command. Each engine's own ``drc`` passes on the
   same engine GDS, and ``check-engine-gds`` shows that each block's GDS holds
-  that engine GDS unchanged.
+  that engine GDS unchanged. At the sign-off's release bars, where nothing
+  may stay open, both tops fail on that item alone (run 16); both engines
+  pass them.
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
   clock tree, budgets), and run 15 gives its own timing and drop.

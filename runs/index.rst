@@ -24,6 +24,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 13   pcl_engine  sign-off PASS  +29.1     0          +9.4      13 edges  0     1,879.9 (a)   r13_final_engine_signoff
 14   all         sign-off       (12, 13)  0          (12, 13)  n/a       n/a   n/a           r14_clean_signoff
 15   citrine_pcl sign-off OPEN  +24.5     0          +19.4     0         0     3,325.2 (a)   r15_final_top_eco
+16   all         release        (12-15)   0          (12-15)   n/a       n/a   n/a           r16_release
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
