@@ -1,14 +1,15 @@
 # citrine_pcl layout settings, by stage
 
 # floorplan
-# two rows of four engines around a spine, a west column for ingress and key building, an east
-# column for the final merge; the height is a multiple of both the row and the M4 track pitch
+# two rows of four engines around a spine, a west column for the header pins' escape and an east
+# column for the result registers; the height is a multiple of both the row and the M4 track pitch.
+# The spine is sized by its worst cut's routing, the columns by pin escape, cells and halo.
 set engine_lef $::env(BUILD_ROOT)/pcl_engine/views/pcl_engine.lef
 set engine_pattern u_engine_*
 set engine_channel 5.400
-set west_column 40.014
-set east_column 20.034
-set spine 27.000
+set west_column 4.752
+set east_column 2.56
+set spine 21.6
 set row_height 0.27
 set site_width 0.054
 set macro_halo 1.080

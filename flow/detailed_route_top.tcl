@@ -9,7 +9,9 @@ routing_setup
 set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter $route_iterations]
 detailed_route {*}$route_args -output_drc $::env(OUT_DIR)/route_drc.rpt
 
-# timing on extracted wires: setup at SS, hold at FF
+# timing on extracted wires: setup at SS, hold at FF. The cells barred at the earlier stages stay
+# barred here, or the repair puts the weak HB1xp67 on rst_n, whose pin has 160 ps to the synchronizer.
+bar_cells
 repair_on_routed_wires $setup_margin $hold_margin \
   [list -ext_model_file $kit/rcx_patterns.rules] [list -output_drc $::env(OUT_DIR)/route_repair_drc.rpt]
 

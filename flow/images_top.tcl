@@ -18,4 +18,8 @@ save_image -resolution 0.17 $build/images/$name.png
 save_image -resolution 0.17 -display_option {Layers/* false} -display_option {Nets/* false} $build/images/${name}_cells.png
 
 # the middle of the spine up close, where clk and rst_n enter
-save_image -area {560 80 680 121} -resolution 0.02 $build/images/${name}_middle.png
+set die [[ord::get_db_block] getDieArea]
+set middle_x [expr {[$die xMax] / 2000.0}]
+set middle_y [expr {[$die yMax] / 2000.0}]
+save_image -area [list [expr {$middle_x - 60}] [expr {$middle_y - 20}] [expr {$middle_x + 60}] [expr {$middle_y + 20}]] \
+  -resolution 0.02 $build/images/${name}_middle.png
