@@ -217,28 +217,106 @@ least 150 ps of this stage unused.
 Floorplan
 ---------
 
-The top is a rectangle of 1,195.02 by 200.88 um. The eight engines stand in
+The top is a rectangle of 1,142.154 by 194.40 um from release 1.1 (222,035
+um2). The eight engines stand in
 two rows of four: engines 0 to 3 in the north row from west to east, placed
 as drawn (R0), and engines 4 to 7 in the south row, mirrored about the x
 axis (MX). Every engine's port edge therefore faces a horizontal spine
-between the rows, which holds the broadcast registers, the tag line and the
-pair merges. Data flows west to east along the spine. The header bus is
-spread along the west edge, and a west column holds the ingress registers.
-The key builder and the configuration decoder stand at the west end of the
-spine, because a west column holding them as well needed 2,652 nets across
-its edge against 1,120 routing tracks. An east column holds the final merge
-and the result registers, with the result bus on the east edge. Channels
-between neighbouring engines are 5.67 um wide, within the 10 um allowed.
-They have no placement rows, so they hold no cells. ``clk`` and ``rst_n``
-run down the channel between engines 1 and 2 as wires, and their first
-buffers stand at its mouth on the spine.
+between the rows, which holds the key builder, the broadcast registers, the
+tag line and the pair merges. Data flows west to east along the spine. The
+header bus is spread along the west edge, and a narrow west column carries
+its wires into the spine. The key builder and the configuration decoder
+stand at the west end of the spine, because a west column holding them as
+well needed 2,652 nets across its edge against 1,120 routing tracks. A
+narrow east column holds the result registers, with the result bus on the
+east edge. Channels between neighbouring engines are 5.67 um wide, within
+the 10 um allowed. They have no placement rows, so they hold no cells.
 
 ``clk`` and ``rst_n`` enter from the north edge, in the channel between
-engines 1 and 2, and the first reset synchronizer stands in the middle of
-the spine. From the west edge the clock tree reached 600 to 890 ps of
-insertion, against 361 to 631 ps from the middle, and the synchronized reset
-could not reach both ends of the spine within a cycle. The second
-synchronizer stands beside the result register in the east column.
+engines 1 and 2, run down it as wires, and the first reset synchronizer
+stands at its mouth in the middle of the spine. From the west edge the
+clock tree reached 600 to 890 ps of insertion, against 361 to 631 ps from
+the middle, and the synchronized reset could not reach both ends of the
+spine within a cycle. The second synchronizer stands beside the result
+register in the east column.
+
+Top outline
+~~~~~~~~~~~
+
+The engines fix most of the outline: two engine heights (2 x 86.40 um) and
+four engine widths with three channels. The spine's height and the two
+columns' widths are the top's own, and each is derived from its demand as
+measured on the routed base top of release 1.0 (layout 57, 1,195.02 by
+200.88 um) by ``scripts/floorplan_demand.py``. Global routing may fill 80%
+of the free tracks (the flow reserves 20% of each layer's capacity), and
+the top's cells are placed at a density of 50%. Both are the flow's own
+settings.
+
+The spine carries every horizontal wire between the west end and the
+engines. Its worst vertical cut lies 240 um from its west end, between the
+key builder and the first column's broadcast registers, where layout 57
+has 839 nets across it:
+
+==================================== ======
+Nets across the worst cut            Count
+==================================== ======
+key builder and key broadcast        583
+pair-merge results                   37
+tag line                             31
+clock tree                           23
+scan                                 15
+configuration                        14
+pair-merge inputs                    10
+reset                                5
+other (buffered and unnamed)         121
+==================================== ======
+
+Across the spine's height the free tracks are 22.2 a um on M2 (less the
+follow-pin rails), 20.8 on M4 and 13.1 on M6 (less the M6 supply straps),
+56.1 a um in all. The engines' pins are on M5 at their edges, and the top's
+wires reach them on M5 and turn onto M4 or M6 a median 0.97 um inside the
+spine, so that band along each engine row is taken by pin access. The
+routing demand is therefore 839 / (0.8 x 56.1) + 2 x 0.97 = 20.6 um. The
+cells ask less: the west 300 um of the spine hold 1,978 um2 of cells (key
+builder, broadcast, configuration decoder and their buffers), which take
+13.2 um at 50%. The spine's height must keep the die a multiple of the row
+height and the M4 pitch (2.16 um), so it is 21.60 um, down from 28.08.
+
+The west column carries the 295 header and test inputs, spread along the
+west edge on M4, into the spine. In layout 57, 133 nets cross each of the
+spine's edges inside the column on M3, M5 and M7, whose free vertical
+tracks are 60.1 a um, so the escape takes 133 / (0.8 x 60.1) = 2.8 um. The
+column's cells (the ingress registers nearest their pins and the inputs'
+hold buffers, 89.8 um2) take 0.9 um over the die's height at 50%, and the
+rows stop 1.08 um short of the engines. The engines stand on the 0.432 um
+grid that puts their M5 pins on the top's tracks, so the column is 4.752 um
+(11 steps of the grid), down from 40.176.
+
+The east column holds the result registers and the second reset
+synchronizer (20.8 um2 in layout 57). The 64 east pins stand across the
+spine's end over 36.3 um, 16 of them beside the engine rows, so the escape
+takes 16 / (0.8 x 60.1) = 0.3 um, the cells 1.2 um at 50% along the pins,
+and the halo 1.08 um, 2.56 um in all, down from 20.03. Rounding the die's
+width up to the placement site (0.054 um) makes it 2.592 um.
+
+=============================== ==================== ====================
+Figure                          Release 1.0          Release 1.1
+=============================== ==================== ====================
+outline (um)                    1,195.02 x 200.88    1,142.154 x 194.40
+die area                        240,056 um2          222,035 um2
+spine height                    28.08 um             21.60 um
+west column                     40.176 um            4.752 um
+east column                     20.034 um            2.592 um
+top's own area (die less        46,900 um2           28,879 um2
+engines)
+top's own cell density          7.1% (layout 57)     see run 17
+=============================== ==================== ====================
+
+The spine is held by its routing, not by its cells: at 19.44 um (one grid
+step less) the global route of the base top overflowed by three tracks on
+eight gcell edges at the key builder (run 17). The columns are held by the
+header pins' escape and by the halo, since their cells need less than
+1.2 um each.
 
 The top grew from the planned 1,030 um because each engine carries 17
 SRAMs at R = 6.

@@ -19,7 +19,8 @@ save_image -resolution 0.17 -display_option {Layers/* false} -display_option {Ne
 
 # the middle of the spine up close, where clk and rst_n enter
 set die [[ord::get_db_block] getDieArea]
-set middle_x [expr {[$die xMax] / 2000.0}]
-set middle_y [expr {[$die yMax] / 2000.0}]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set middle_x [expr {[$die xMax] / 2.0 / $units}]
+set middle_y [expr {[$die yMax] / 2.0 / $units}]
 save_image -area [list [expr {$middle_x - 60}] [expr {$middle_y - 20}] [expr {$middle_x + 60}] [expr {$middle_y + 20}]] \
   -resolution 0.02 $build/images/${name}_middle.png
