@@ -14,6 +14,8 @@ set row_height 0.27
 set site_width 0.054
 set macro_halo 1.080
 set engine_via_blocks {V4}
+set engine_route_blocks {M1 M2 M3 M4 M5}
+set engine_port_band 0.30
 # engines stand on a common multiple of the site width and the M5 track pitch, so that
 # their M5 pins land on the top's tracks
 set macro_grid 0.432

@@ -78,6 +78,25 @@ foreach inst $engines {
   }
 }
 
+# nor any top wire on M1 to M5 inside an engine but in the band along its port edge, which the
+# engine keeps clear for the top. The abstract leaves gaps among the engine's own wires near its
+# other edges, and the base top routed the header escape through them beside the narrow west
+# column; the final engine's wires lie elsewhere, so the ECO on the base layout had to move them.
+set band [dbu $engine_port_band]
+foreach inst $engines {
+  set box [$inst getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {[$inst getOrient] eq "R0"} {
+    incr y0 $band
+  } else {
+    incr y1 -$band
+  }
+  foreach layer $engine_route_blocks {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 # the channels between neighbouring engines stay plain: their row pieces are taken out, so that
 # neither placement nor the clock tree can put a cell there (the tree step moves its buffers out)
 set cut 0
