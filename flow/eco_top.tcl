@@ -270,6 +270,11 @@ puts "eco: repaired: $result"
 set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter $route_iterations]
 set result [edit_session_route $route_args [list -ext_model_file $kit/rcx_patterns.rules]]
 puts "eco: routed: $result"
+
+# the new cones' routed wires are slower than their global routes, so they are repaired once more
+# on extracted wires, with the base still held
+repair_on_routed_wires $eco_setup_margin 0 [list -ext_model_file $kit/rcx_patterns.rules] \
+  [list -output_drc $out/route_repair_drc.rpt]
 foreach inst $held {
   $inst setDoNotTouch 0
 }
