@@ -24,3 +24,17 @@ set middle_x [expr {[$die xMax] / 2.0 / $units}]
 set middle_y [expr {[$die yMax] / 2.0 / $units}]
 save_image -area [list [expr {$middle_x - 60}] [expr {$middle_y - 20}] [expr {$middle_x + 60}] [expr {$middle_y + 20}]] \
   -resolution 0.02 $build/images/${name}_middle.png
+
+# congestion of the placed top, from openroad's own global route with the flow's layer reserve,
+# over the whole die and at the spine's west end, where the key builder meets the broadcast
+if {$name eq "placed"} {
+  source $kit/openRoad/make_tracks.tcl
+  set_routing_layers -signal $signal_layers
+  set_global_routing_layer_adjustment M2-M7 $route_adjustment
+  global_route -allow_congestion
+  gui::set_heatmap Routing rebuild
+  set heat [list -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true}]
+  save_image -resolution 0.17 {*}$heat $build/images/congestion.png
+  save_image -area [list 0 [expr {$middle_y - 20}] 400 [expr {$middle_y + 20}]] -resolution 0.05 {*}$heat \
+    $build/images/congestion_west.png
+}
