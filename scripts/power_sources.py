@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Write the bump model of a die as sign-off power sources, from the supply straps of its DEF.
 
-Usage: power_sources.py --def FINAL.def [--layer M9] [--pitch 50] [--origin 37.5 12.5]
-                        [--shift 25] [--pad 16] [--step 4] [--out FILE]
+Usage: power_sources.py --def FINAL.def [--layer M9] [--pitch 50] [--pad 16] [--step 4] [--out FILE]
 
-Each rail has its own square grid of bumps at the pitch, VDD from the origin and VSS shifted by
-the shift in x and y. Each bump feeds its rail's straps on the layer wherever they pass under its
-pad, at points the step apart along the strap. Bumps whose pad covers no strap of their rail fail
-the run, as does a rail with no source.
+Each rail has its own square grid of bumps at the pitch, the two grids offset by half the pitch in
+x and y, VSS west of and above VDD. Together they are centred on the die, with as many bumps as
+fit with every pad wholly on it. Each bump feeds its rail's straps on the layer wherever they pass
+under its pad, at points the step apart along the strap. Bumps whose pad covers no strap of their
+rail fail the run, as does a rail with no source.
 """
 import argparse
 import re
@@ -50,32 +50,40 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0)
-    parser.add_argument("--origin", type=float, nargs=2, default=[37.5, 12.5])
-    parser.add_argument("--shift", type=float, default=25.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=4.0)
     parser.add_argument("--out")
     args = parser.parse_args()
 
     die, straps = read_straps(args.def_file, args.layer)
-    lines = [f"# bumps on a {args.pitch:g} um grid a rail, VSS shifted by {args.shift:g} um in x and y;"
-             f" feed points on the {args.layer} straps under each {args.pad:g} um pad", "[power]"]
-    for net, shift in (("VDD", 0.0), ("VSS", args.shift)):
+
+    # half-pitch sites centred on the die, with every pad on it
+    half = args.pitch / 2
+    sites = []
+    for low, high in ((die[0], die[2]), (die[1], die[3])):
+        count = int((high - low - args.pad) / half + 1e-9) + 1
+        if count < 2:
+            sys.exit(f"power_sources.py: the die is too small for two bump sites of {args.pad:g} um")
+        start = low + (high - low - (count - 1) * half) / 2
+        sites.append([start + index * half for index in range(count)])
+    columns, rows = sites
+
+    lines = [f"# bumps on a {args.pitch:g} um grid a rail, the rails offset by {half:g} um in x and y and centred"
+             f" on the die; feed points on the {args.layer} straps under each {args.pad:g} um pad", "[power]"]
+    for net, parity_x, parity_y in (("VDD", 1, 0), ("VSS", 0, 1)):
         if net not in straps:
             sys.exit(f"power_sources.py: no {args.layer} straps of {net} in {args.def_file}")
         sources = []
         bumps = 0
-        y = args.origin[1] + shift
-        while y <= die[3]:
-            x = args.origin[0] + shift
-            while x <= die[2]:
+        for y in rows[parity_y::2]:
+            for x in columns[parity_x::2]:
+                if x - args.pad / 2 < die[0] or x + args.pad / 2 > die[2] or y - args.pad / 2 < die[1] or y + args.pad / 2 > die[3]:
+                    sys.exit(f"power_sources.py: the {net} bump at ({x:g}, {y:g}) is not wholly on the die")
                 points = feed_points((x, y), args.pad, args.step, straps[net])
                 if not points:
                     sys.exit(f"power_sources.py: the {net} bump at ({x:g}, {y:g}) covers no {args.layer} strap of {net}")
                 sources += points
                 bumps += 1
-                x += args.pitch
-            y += args.pitch
         if not sources:
             sys.exit(f"power_sources.py: no {net} bump lies on the die")
         lines.append(f"# {net}: {bumps} bumps, {len(sources)} points")
