@@ -8,7 +8,7 @@ set engine_lef $::env(BUILD_ROOT)/pcl_engine/views/pcl_engine.lef
 set engine_pattern u_engine_*
 set engine_channel 5.400
 set west_column 4.752
-set east_column 2.14
+set east_column 2.56
 set spine 21.6
 set row_height 0.27
 set site_width 0.054
