@@ -251,3 +251,120 @@ were worked through and hold, and each has a test.
        the cones' sources held) brought them to +7.5 ps in the flow. The review's slack figure was wrong;
        the case holds only with that repair.
      - run 15 (ECO, its proof and the final top's whole sign-off)
+
+Compact top
+-----------
+
+The top's outline of release 1.1 (Floorplan, Top outline in the
+specification) was derived from the demand of the routed base top of
+release 1.0 and reviewed, before it was built, by a reviewer who had only
+the requirements and that derivation. Cases C1 to C5 were faults and were
+fixed. Cases C6 to C9 were worked through and hold. Cases C10 and C11 were
+found while the outline was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Static drop on the smaller die with the bump grids kept at their
+       corner origin: engines 0 and 4 move 35.4 um west, the first VSS
+       column stays at x = 62.5, and 26 pads overhang the die's east and
+       north edges. The sign-off's own drop analysis of layout 57 with only
+       the sources moved gave 2.44% on VSS (2.56% with the overhanging pads
+       left out), against the top's 2.5%.
+     - high
+     - The bump model is centred on the die with every pad wholly on it,
+       VSS west of and above VDD, still 50 um a rail and 25 um apart
+       (``scripts/power_sources.py``): 92 bumps a rail.
+     - run 17 (the base top's whole sign-off, ``ir``)
+   * - C2
+     - The cells of the spine's west end were spread over 300 um (13.2 um
+       of rows), but layout 57 packed 1,499 um2 of them into 100 um, which
+       would fill 77% of a 21.60 um spine's rows.
+     - medium
+     - The derivation states that the key builder's cluster must spread
+       along the spine's west end in the smaller outline, and counts the
+       halo. The new layout's densest 100 um is given in run 17.
+     - run 17 (``floorplan_demand.py`` on layout 59)
+   * - C3
+     - The spine of 19.44 um was said to overflow in a run that was not
+       recorded, and layout 57 itself ends its first global route with
+       overflow on the reduced capacity, so that figure bounds nothing.
+     - medium
+     - Run 17 records every outline that was placed and routed, with its
+       global-route overflow on the reduced and the full capacity, and
+       states the rule: no gcell edge over its full capacity after the
+       flow's repair, a clean detailed route, and flat setup of at least
+       20 ps.
+     - run 17
+   * - C4
+     - The busiest cut was counted in nets, not tracks: 839 nets take 895
+       tracks, 872 of them outside the pin bands, and M4 and M6 alone
+       cannot carry them at 80% of a 21.60 um spine, so the margin is
+       0.26 um, not 0.97.
+     - low
+     - ``floorplan_demand.py`` counts tracks outside the pin bands (871)
+       and the specification states that M2 must take the excess.
+     - run 17
+   * - C5
+     - The east column counted 16 pins beside the engine rows, as in
+       layout 57's taller spine; the smaller spine leaves 26 there (2.77 um
+       by the same sum). Its rows beside the engines are too short for a
+       flop.
+     - low
+     - The column's demand is the result registers in the spine's rows at
+       50% (2.14 um, 2.160 um after rounding), with the 26 pins' escape
+       (0.54 um) over the same width. It is built at 2.592 um, because the
+       build at 2.160 um missed the timing margin on the column merge for
+       a cause at the key builder's cluster (run 17).
+     - run 17
+   * - C6
+     - The west column's escape through 4.752 um: 289 vertical tracks, 231
+       at 80%, for 136 nets at the spine's south edge, and rows of 64 sites
+       for the ingress registers and hold buffers.
+     - none
+     - Holds by count. The key builder, decoder and ingress cells already
+       stood in the spine on layout 57.
+     - run 17 (the routed layout, C10)
+   * - C7
+     - Clock insertion to the far engines and the port registers' spread.
+       The clock enters in the middle channel, which keeps its place
+       against every engine, so each engine's distance from the entry is
+       unchanged and the result registers come closer.
+     - none
+     - Holds. The clock plan's figures are restated for layout 59.
+     - run 17 (``check-clocks-top``, the sign-off's port skew)
+   * - C8
+     - The reset's 160 ps and 520 ps shares and the 566 um run east to the
+       second synchronizer.
+     - none
+     - Holds: every reset path keeps its geometry.
+     - run 17 (the sign-off's timing)
+   * - C9
+     - The outline's arithmetic, areas and channel widths.
+     - none
+     - Holds.
+     - run 17
+   * - C10
+     - Beside the 4.752 um west column the router took the header escape
+       through gaps in the base engine's abstract on M1 to M5, up to 5.4 um
+       into engine 0. The final engine's wires lie elsewhere, so the final
+       top's ECO had to move those wires and left 1,452 M1 spacing faults.
+     - high
+     - The top's wires on M1 to M5 are kept out of the engines but for the
+       0.30 um band along each port edge, which the engine keeps clear.
+     - runs 17 and 18
+   * - C11
+     - The routed repair used the weak HB1xp67 as a load buffer on
+       ``rst_n``, whose pin has 160 ps to the first synchronizer, because
+       the cells barred at every earlier stage were not barred there
+       (+13.8 ps against +33.7 ps).
+     - medium
+     - The routed repair bars the same cells.
+     - run 17

@@ -142,19 +142,23 @@ Clock plan
 ``clk`` enters the top from the north edge in the channel between engines 1
 and 2. The port budgets count from the mean clock arrival over every
 register of the block, so the plan is stated against that mean. The figures
-are those of the routed top of run 12 (layout 57), timed flat with both
-levels' own parasitics.
+are those of the routed base top of run 17 (layout 59), timed flat with
+both levels' own parasitics (``check-clocks-top``), and the engines' clock
+pins in the top's own timing.
 
 =============================================== ============== ==============
 Figure                                          SS             FF
 =============================================== ============== ==============
-mean arrival over all registers                 643.0 ps       404.4 ps
-``clk`` to each engine's clock pin              411.7 to 418.6 266.3 to 269.9
-engine's own insertion, pin to register         217 to 244     127 to 146
-header registers against the mean               -8.0 to +7.0   -7.7 to +5.0
-result registers against the mean               +31.2 (mean)   +19.3 (mean)
-result registers against the mean, lowest       -22.8          -12.2
+mean arrival over all registers                 639.1 ps       398.0 ps
+register arrivals, all levels                   619.9 to 680.0 381.7 to 423.5
+``clk`` to each engine's clock pin              409.1 to 419.4 not measured
+port registers against the mean, worst          41.0 (result)  25.5 (result)
+port-register spread at the top's sign-off      28.3 ps        n/a
 =============================================== ============== ==============
+
+Layout 57 had the mean at 643.0 ps and the engines' clock pins at 411.7 to
+418.6 ps (run 12). The entry keeps its place against every engine in the
+smaller outline, so each engine's distance from it is unchanged.
 
 The result registers take their clock two buffers after the tree, through
 their clock gate's input, because their data comes from the column merges
@@ -166,7 +170,7 @@ engine's own layout, and the final engine's is within 6 ps of the base's
 (run 11).
 
 Each figure is held by a check. The top's timing sign-off holds the port
-registers' spread (``port_skew``, at most 44.4 ps, 35.4 ps on layout 57) and
+registers' spread (``port_skew``, at most 44.4 ps, 28.3 ps on layout 59) and
 the clock-pin slew. ``check-clocks-top`` measures the insertion per corner
 with the engines flat and holds every port register within the same limit.
 ``check-clocks-engine`` reports the engine's own insertion and skew. The
@@ -253,12 +257,12 @@ the top's cells are placed at a density of 50%. Both are the flow's own
 settings.
 
 The spine carries every horizontal wire between the west end and the
-engines. Its worst vertical cut lies 240 um from its west end, between the
-key builder and the first column's broadcast registers, where layout 57
-has 839 nets across it:
+engines. Its busiest vertical cut lies 240 to 245 um from its west end, in
+the cluster of the key builder and the first broadcast stages, where layout
+57 has 839 nets across it:
 
 ==================================== ======
-Nets across the worst cut            Count
+Nets across the busiest cut          Count
 ==================================== ======
 key builder and key broadcast        583
 pair-merge results                   37
@@ -271,16 +275,28 @@ reset                                5
 other (buffered and unnamed)         121
 ==================================== ======
 
-Across the spine's height the free tracks are 22.2 a um on M2 (less the
-follow-pin rails), 20.8 on M4 and 13.1 on M6 (less the M6 supply straps),
-56.1 a um in all. The engines' pins are on M5 at their edges, and the top's
-wires reach them on M5 and turn onto M4 or M6 a median 0.97 um inside the
-spine, so that band along each engine row is taken by pin access. The
-routing demand is therefore 839 / (0.8 x 56.1) + 2 x 0.97 = 20.6 um. The
-cells ask less: the west 300 um of the spine hold 1,978 um2 of cells (key
-builder, broadcast, configuration decoder and their buffers), which take
-13.2 um at 50%. The spine's height must keep the die a multiple of the row
-height and the M4 pitch (2.16 um), so it is 21.60 um, down from 28.08.
+Most of these nets begin and end within the cluster, so the cut measures
+its own wiring rather than traffic passing through. The engines' pins are
+on M5 at their edges, and the top's wires reach them on M5 and turn onto M4
+or M6 a median 0.97 um inside the spine. That band along each engine row is
+counted as pin access. Outside the two bands the busiest cut takes 871
+horizontal tracks (297 on M2, 351 on M4 and 223 on M6). Across the spine's
+height the free tracks are 22.2 a um on M2 (less the follow-pin rails),
+20.8 on M4 and 13.1 on M6 (less the M6 supply straps), 56.1 a um in all.
+The routing demand is therefore 871 / (0.8 x 56.1) + 2 x 0.97 = 21.3 um. At
+that height M4 and M6 alone cannot carry the cut at 80%, so M2 must take
+the rest, between the cluster's cells.
+
+The cells ask less. The rows stop 1.08 um short of each engine row, and the
+west 300 um of the spine hold 1,978 um2 of cells (key builder, broadcast,
+configuration decoder and their buffers), which take 13.2 um of rows at 50%,
+15.3 um with the halo. In layout 57 the placer packed that cluster into
+100 um (1,499 um2), which would fill 77% of a 21.60 um spine's rows, so the
+cluster must spread along the spine's west end in the smaller outline.
+
+The die's height must be a multiple of the row height and the M4 pitch
+(2.16 um), so the spine is 21.60 um, down from 28.08, and it is held by the
+routing of the key builder's cluster.
 
 The west column carries the 295 header and test inputs, spread along the
 west edge on M4, into the spine. In layout 57, 133 nets cross each of the
@@ -290,14 +306,28 @@ column's cells (the ingress registers nearest their pins and the inputs'
 hold buffers, 89.8 um2) take 0.9 um over the die's height at 50%, and the
 rows stop 1.08 um short of the engines. The engines stand on the 0.432 um
 grid that puts their M5 pins on the top's tracks, so the column is 4.752 um
-(11 steps of the grid), down from 40.176.
+(11 steps of the grid), down from 40.176, and it is held by the header
+escape. The top's wires on M1 to M5 are kept out of the engines but for the
+0.30 um band along each port edge, so the escape has the column alone.
 
 The east column holds the result registers and the second reset
-synchronizer (20.8 um2 in layout 57). The 64 east pins stand across the
-spine's end over 36.3 um, 16 of them beside the engine rows, so the escape
-takes 16 / (0.8 x 60.1) = 0.3 um, the cells 1.2 um at 50% along the pins,
-and the halo 1.08 um, 2.56 um in all, down from 20.03. Rounding the die's
-width up to the placement site (0.054 um) makes it 2.592 um.
+synchronizer, 20.8 um2 in layout 57. Its rows beside the engines are too
+short for a flop, so these cells stand in the spine's 19.44 um of rows at
+its east end, which takes 2.14 um at 50%. The 64 result and scan pins stand
+across the spine's end over 36.3 um, so 26 of them lie beside the engine
+rows and their escape takes 26 / (0.8 x 60.1) = 0.5 um, over the same
+width. The column's demand is therefore 2.14 um, 2.160 um once the die's
+width is rounded up to the placement site (0.054 um), and it is held by the
+result registers.
+
+The column is built at 2.592 um, 0.43 um (84 um2) above that demand. Built
+at 2.160 um, the top's own timing ended at +8.6 ps on the column merge of
+column 0, a 16-bit priority compare over 500 um of the spine that crosses
+the key builder's cluster, where the spine has 0.26 um of routing margin.
+At 2.592 um the same paths keep +36 ps and more, with the merge registers
+placed alike, so the cause lies in the routing detours at the cluster, not
+in the east column. Run 17 gives both layouts and lists that margin as a
+weakness of the compact outline.
 
 =============================== ==================== ====================
 Figure                          Release 1.0          Release 1.1
@@ -309,14 +339,13 @@ west column                     40.176 um            4.752 um
 east column                     20.034 um            2.592 um
 top's own area (die less        46,900 um2           28,879 um2
 engines)
-top's own cell density          7.1% (layout 57)     see run 17
+top's own cell density          7.1% (layout 57)     11.6% (layout 59)
 =============================== ==================== ====================
 
-The spine is held by its routing, not by its cells: at 19.44 um (one grid
-step less) the global route of the base top overflowed by three tracks on
-eight gcell edges at the key builder (run 17). The columns are held by the
-header pins' escape and by the halo, since their cells need less than
-1.2 um each.
+``scripts/floorplan_demand.py`` prints each of these figures and the sizes
+that follow from them. Run 17 records the outlines that were placed and
+routed around this one, among them a spine of 19.44 um whose global route
+overflowed at the key builder in one placement and not in another.
 
 The top grew from the planned 1,030 um because each engine carries 17
 SRAMs at R = 6.
@@ -362,7 +391,11 @@ the SRAMs' M4 supply stripes, and M6 straps that are the engine's supply
 pins. The top adds M7 straps over the engines and the top logic, and an M8
 and M9 mesh over the whole die. The top is fed as by flip-chip bumps: each
 rail has its own 50 um grid, the VDD and VSS grids offset by 25 um in x and
-y, and each bump feeds the M9 straps under its 16 um pad.
+y, and each bump feeds the M9 straps under its 16 um pad. The two grids
+together are centred on the die with every pad wholly on it, VSS west of
+and above VDD, which gives 92 bumps a rail on the release 1.1 outline. Kept
+at the corner origin of release 1.0, the grids left the west end of engines
+0 and 4 57.7 um from a VSS bump on the smaller die (design review case C1).
 
 The SRAMs draw 3 mW for each active 256x64 and 5 mW for each 256x128, which
 is 8 x (5 x 3 + 12 x 5) = 600 mW. Over the engines' SRAM rows, about
@@ -381,8 +414,9 @@ The drop analysis draws an engine's current through the middle of its M6
 pins, so the M7 straps there must lie close to every point of the pins.
 With one M8 and M9 strap every 50 um for each rail the top's drop was
 22.4% (run 08), with the dense M8 and M9 alone it was 3.35% (run 09), and
-with the dense M7 over the engines as well it is 1.93% on VDD and 1.73% on
-VSS (run 09).
+with the dense M7 over the engines as well it was 1.93% on VDD and 1.73% on
+VSS (run 09). On the release 1.1 outline it is 1.81% on VDD and 1.76% on VSS
+(run 17).
 
 Routing
 -------
@@ -401,6 +435,10 @@ check reads such a copy under the top's wire as a blockage of another net.
 The abstract carries no via cuts, and eight pins are reached from inside
 the engine through a V4 within the pin. The top therefore places no V4 or
 V5 inside an engine and brings its wires to the M5 pins from the spine.
+Its wires on M1 to M5 also stay out of the engines but for the 0.30 um band
+along each port edge. The abstract leaves gaps among the engine's own wires
+near its other edges, and a top routed through them conflicts with another
+engine layout in the same outline (design review case C10).
 
 Final revision
 --------------
