@@ -1,34 +1,34 @@
 name,figure,value
 citrine_pcl,bench_latency_cycles,24
 citrine_pcl,bench_lookups_per_kcycle,1000
-citrine_pcl,cell_area_um2,3312.71
-citrine_pcl,core_area_um2,240056
-citrine_pcl,die_area_um2,240056
+citrine_pcl,cell_area_um2,3347.42
+citrine_pcl,core_area_um2,222035
+citrine_pcl,die_area_um2,222035
 citrine_pcl,excepted_endpoints,18
 citrine_pcl,exceptions,9
-citrine_pcl,hold_slack_ns,0.019412
+citrine_pcl,hold_slack_ns,0.019415
 citrine_pcl,max_delays_ns,2.24888
 citrine_pcl,period_ns,0.88888
-citrine_pcl,power_mw,1121.38
-citrine_pcl,setup_slack_ns,0.024521
+citrine_pcl,power_mw,1122.57
+citrine_pcl,setup_slack_ns,0.039544
 citrine_pcl,synth_cells,8918
 citrine_pcl,timed_endpoints,15679
-citrine_pcl,wire_length_um,412462
+citrine_pcl,wire_length_um,419823
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
-citrine_pcl_final,cell_area_um2,3325.2
-citrine_pcl_final,core_area_um2,240056
-citrine_pcl_final,die_area_um2,240056
+citrine_pcl_final,cell_area_um2,3363.49
+citrine_pcl_final,core_area_um2,222035
+citrine_pcl_final,die_area_um2,222035
 citrine_pcl_final,excepted_endpoints,18
 citrine_pcl_final,exceptions,9
-citrine_pcl_final,hold_slack_ns,0.019412
+citrine_pcl_final,hold_slack_ns,0.019445
 citrine_pcl_final,max_delays_ns,2.24888
 citrine_pcl_final,period_ns,0.88888
-citrine_pcl_final,power_mw,1123.75
-citrine_pcl_final,setup_slack_ns,0.024549
+citrine_pcl_final,power_mw,1125
+citrine_pcl_final,setup_slack_ns,0.03969
 citrine_pcl_final,synth_cells,8932
 citrine_pcl_final,timed_endpoints,15679
-citrine_pcl_final,wire_length_um,416142
+citrine_pcl_final,wire_length_um,423791
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1762.55
