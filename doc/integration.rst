@@ -12,10 +12,13 @@ inside its configuration decoder.
 Outline and pins
 ----------------
 
-The block is 1,195.02 by 200.88 um, die and core alike. Its signal pins are
-on M4 along the west and east edges and on M5 on the north edge. The supply
-is taken from M9 (see below). Positions are those of the base top's layout
-57 (run 12), in um from the lower left corner.
+The block is 1,142.154 by 194.40 um (222,035 um2), die and core alike, from
+release 1.1 (run 17). Release 1.0's block was 1,195.02 by 200.88 um
+(240,056 um2); the engines, their outlines and their pins are unchanged,
+and the top's spine and end columns are smaller. Its signal pins are on M4
+along the west and east edges and on M5 on the north edge. The supply is
+taken from M9 (see Supply). Positions are pin centres in the base top's
+layout 59 (run 17), in um from the lower left corner.
 
 ================= ==== ====== ====== ==================== ======
 Port              Dir  Width  Edge   Place (um)           Layer
@@ -28,19 +31,21 @@ Port              Dir  Width  Edge   Place (um)           Layer
 ``scan_en``       in   1      west   y 94.96              M4
 ``scan_in``       in   16     west   y 95.58 to 104.94    M4
 ``test_mode``     in   1      west   y 105.56             M4
-``clk``           in   1      north  x 607.60             M5
-``rst_n``         in   1      north  x 608.60             M5
-``res_action``    out  16     east   y 82.33 to 90.97     M4
-``res_hit``       out  1      east   y 91.55              M4
-``res_index``     out  14     east   y 92.12 to 99.61     M4
-``res_tag``       out  16     east   y 100.19 to 108.83   M4
-``res_valid``     out  1      east   y 109.40             M4
-``scan_out``      out  16     east   y 109.98 to 118.62   M4
+``clk``           in   1      north  x 572.17             M5
+``rst_n``         in   1      north  x 573.18             M5
+``res_action``    out  16     east   y 79.07 to 87.71     M4
+``res_hit``       out  1      east   y 88.28              M4
+``res_index``     out  14     east   y 88.86 to 96.35     M4
+``res_tag``       out  16     east   y 96.92 to 105.56    M4
+``res_valid``     out  1      east   y 106.14             M4
+``scan_out``      out  16     east   y 106.72 to 115.36   M4
 ================= ==== ====== ====== ==================== ======
 
-``clk`` and ``rst_n`` enter in the 5.67 um channel between engines 1 and 2,
-which holds no cells. The meaning of each port is in the interface
-document.
+The west pins keep their release 1.0 places. The east pins moved 3.26 um
+down with the spine's middle, and ``clk`` and ``rst_n`` 35.43 um west with
+the channel between engines 1 and 2, in which they enter. That channel is
+5.67 um wide and holds no cells. The meaning of each port is in the
+interface document.
 
 Timing budgets
 --------------
@@ -59,20 +64,104 @@ Ports                      Dir  Max (ps) Min (ps) Meaning
 ``rst_n``                  in   700      none     from the clock port, asynchronous
 ========================== ==== ======== ======== ======================================
 
-These are the ``func`` budgets. In ``shift`` (100 MHz) every data input and
-output has 4,000 ps, with a minimum of 0. The header and result budgets are
-the customer's. ``rst_n`` must fall at
+These are the ``func`` budgets, unchanged since release 1.0. In ``shift``
+(100 MHz) every data input and output has 4,000 ps, with a minimum of 0.
+The header and result budgets are the customer's. ``rst_n`` must fall at
 least 700 ps before the edge at which a reset is counted, as the interface
-document's reset section states. On layout 57 the block meets these budgets
-with +24.5 ps of setup and +19.4 ps of hold at its own sign-off, and +22.6
-ps and +15.1 ps timed flat with the engines (run 12).
+document's reset section states. On layout 59 the block meets these budgets
+with +39.5 ps of setup and +19.4 ps of hold at its own
+sign-off, and +30.5 ps and +15.1 ps timed flat with the
+engines (run 17). The final top gives +39.7 and +19.4 ps at
+its sign-off and +31.2 and +9.4 ps flat (run 18).
 
 The block's own constraints find the register nearest the mean clock
 arrival with the sign-off's Tcl at run time. The hand-off constraints name
 that register instead, as the sign-off resolved it for each mode and
-corner, and read no other file. Timed in one session on layout 57 at SS,
-the hand-off SDC and the block's own give the same worst slacks (setup
-+22.6 ps and hold +56.9 ps in that session's timer).
+corner, and read no other file.
+
+Clock
+-----
+
+There is one clock, ``clk``, at 1.125 GHz (888.88 ps) in ``func`` and
+100 MHz in ``shift``. It enters from the north edge in the channel between
+engines 1 and 2, and the block's tree runs from the ``clk`` pin to every
+register and to each engine's ``clk`` pin. On layout 59 at SS (run 17):
+
+=============================================== ==========================
+Figure                                          SS
+=============================================== ==========================
+mean arrival over all registers                 639.1 ps
+``clk`` to each engine's clock pin              409.1 to 419.4 ps
+port registers against the mean, worst          41.0 ps, result register
+port-register spread at the top's sign-off      28.3 ps
+=============================================== ==========================
+
+Port registers must stay within 44.4 ps (5% of the period) of the mean, the
+sign-off's limit for registers on port paths. The final engine's clock
+latency is within a few picoseconds of the base engine's (run 13), and the
+final top keeps the base top's tree, so these figures hold for both
+revisions.
+
+Reset and first accepted cycle
+------------------------------
+
+``rst_n`` is asserted asynchronously and must stay low across at least two
+rising edges of ``clk``. Counting edge 0 as the first edge that samples
+``rst_n`` high, headers at edges 0 to 5 are dropped with no result, a header
+at edge 6 may be dropped, and every header from edge 7 on is taken. The
+interface document gives the rest, including which results in flight are
+lost. Of the 700 ps budget, 160 ps take ``rst_n`` from its pin to the first
+synchronizer in the middle of the spine and 520 ps carry its output to the
+ingress valid at the west end; the second synchronizer beside the result
+register takes ``rst_n`` 566 um east within the whole budget.
+
+Scan and test mode
+------------------
+
+The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,437
+to 1,440 flops each (base, layout 59), each made of four engine chains and
+a share of the top's flops. ``scan_en`` high shifts them and holds every
+SRAM chip enable low. ``test_mode`` high makes the internal reset follow
+``rst_n`` and holds the reset synchronizers clear, so leaving test mode
+always passes through a full reset. The configuration is lost after any
+scan session. The project's scan check shifts every chain and leaves test
+mode with a reset (``check-scan-top``, run 17).
+
+Supply
+------
+
+The block is fed as by flip-chip bumps. Each rail has its own 50 um bump
+grid, the VDD and VSS grids offset by 25 um in x and y and centred on the
+die together, VSS west of and above VDD, with every 16 um pad wholly on the
+die: 92 bumps a rail on layout 59 (96 VDD and 92 VSS on release 1.0's die).
+Each bump feeds the M9 straps under its pad (1,220 VDD and 1,240 VSS points).
+M8 and M9 carry 1.6 um straps every 5.4 um for each rail, and M7 straps
+join them to the engines' M6 supply pins and to the top's own grid.
+
+================== ============ ============ ==================================
+Level              IR budget    Measured     Run
+================== ============ ============ ==================================
+``citrine_pcl``    2.5%         1.81%        17 (base top, layout 59)
+``citrine_pcl``    2.5%         1.81%        18 (final top)
+``pcl_engine``     0.5%         0.346%       07 (base engine)
+``pcl_engine``     0.5%         0.324%       13 (final engine)
+================== ============ ============ ==================================
+
+The drops are static, at TT, with 3 mW for each active 256x64 SRAM and 5 mW
+for each 256x128, and add to at most 3%. The block draws about
+1.12 W in the sign-off's power analysis of the workload run (base,
+layout 59).
+
+Routing and blockages
+---------------------
+
+The block routes signals on M1 to M7, and M8 and M9 carry its supply mesh
+over the whole die, so no chip-level wire can cross it. Inside the block,
+each engine routes on M1 to M6. The top keeps its wires on M1 to M5 out of
+the engines but for the 0.30 um band along each engine's port edge, which
+the engine keeps clear for the top's access to its M5 pins, places no V4
+inside an engine, and uses M6 only in that band and M7 over the engines.
+The channels between engines have no placement rows.
 
 Hand-off views
 --------------
@@ -98,19 +187,41 @@ level's ``func`` constraints without the ``set_driving_cell`` lines, so
 that no view takes another corner's delays and no arc counts the clock
 port's driver. The block's views are timed through the engines' own views,
 and are meant for placing the block in the chip and for timing the chip's
-paths to its ports; the block's own sign-off and flat timing (run 12, and
-run 15 for the final) are the reference for its inside.
+paths to its ports; the block's own sign-off and flat timing (run 17, and
+run 18 for the final) are the reference for its inside.
+
+Changes since release 1.0
+-------------------------
+
+- The outline is 1,142.154 by 194.40 um, down from 1,195.02 by 200.88 um:
+  the spine is 21.60 um (28.08), the west column 4.752 um (40.176) and the
+  east column 2.592 um (20.034). The engines' GDS, abstracts, timing views
+  and pins are unchanged.
+- ``clk``, ``rst_n`` and the east pins moved as given under Outline and
+  pins. The west pins, the budgets and the clock plan's limits are
+  unchanged.
+- The bump grids are centred on the new die (92 bumps a rail).
+- The top's wires stay out of the engines on M1 to M5 but for the port
+  band.
 
 Open items
 ----------
 
-- Both tops' sign-off ``drc`` stays open on ``M4.W.3`` markers, 24,045 on
-  the base top and 23,730 on the final, every one inside an engine, listed
-  as a fault of the sign-off command. Each engine's own ``drc`` passes on the
-  same engine GDS, and ``check-engine-gds`` shows that each block's GDS holds
-  that engine GDS unchanged. At the sign-off's release bars, where nothing
-  may stay open, both tops fail on that item alone (run 16); both engines
-  pass them.
+- Both tops' sign-off ``drc`` stays open on ``M4.W.3`` markers,
+  22,139 on the base top and 22,115 on the final, every one inside
+  an engine, listed as a fault of the sign-off command. Measured against
+  the engine's layout (``scripts/drc_sites.py``), every marker is the left
+  or right edge of a 216 by 96 nm M4 pad of a V4 via that the engine's grid
+  places on an SRAM M4 supply pin, and none lies anywhere else. The pin
+  under the pad is 96 nm tall and 16.624 um long, so pad and pin merge into
+  one shape that the rule does not flag. The SRAMs have no layout of their
+  own, and the top's check does not draw their abstract pins inside the
+  hardened engine, so the pad stands alone there, 216 nm wide and 96 nm
+  tall, an even multiple of the 24 nm minimum width. The engine's own
+  ``drc``, which draws those pins in, passes on the same engine GDS, and
+  ``check-engine-gds`` shows that each block's GDS holds that engine GDS
+  unchanged. At the sign-off's release bars, where nothing may stay open,
+  both tops fail on that item alone (run 19); both engines pass them.
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
-  clock tree, budgets), and run 15 gives its own timing and drop.
+  clock tree, budgets), and run 18 gives its own timing and drop.

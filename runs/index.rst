@@ -25,6 +25,8 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 14   all         sign-off       (12, 13)  0          (12, 13)  n/a       n/a   n/a           r14_clean_signoff
 15   citrine_pcl sign-off OPEN  +24.5     0          +19.4     0         0     3,325.2 (a)   r15_final_top_eco
 16   all         release        (12-15)   0          (12-15)   n/a       n/a   n/a           r16_release
+17   citrine_pcl sign-off OPEN  +39.5     0          +19.4     14        0     3,347.4 (a)   r17_compact_top
+18   citrine_pcl sign-off OPEN  +39.7     0          +19.4     0         0     3,363.5 (a)   r18_final_top_eco
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -32,12 +34,16 @@ capacity that global routing keeps in reserve; none is over the full
 capacity. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
-of the final revision's engine, run 15 of its top (an ECO of run 12's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
+of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
 150 ps reserve on the child address, as the base does). The DRC column of
-runs 11 and 12 counts routing violations, and run 12's sign-off ``drc``
-stays open on 24,045 markers inside the engines, a 'tool:' item.
+runs 11, 12 and 17 counts routing violations, and the tops' sign-off
+``drc`` stays open on markers inside the engines, a 'tool:' item (24,045 in
+run 12, 22,139 in run 17). Run 17's overflow counts tracks over the reduced
+capacity, none over the full; its record lists the outlines tried before
+layout 59.
 
 Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 ``top_final_cells.png`` (run 09, the second without wires),
 ``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11),
-``final_top.png`` and ``final_top_eco_cells.png`` (run 15).
+``final_top.png`` and ``final_top_eco_cells.png`` (run 15),
+``top_compact.png`` and ``top_compact_congestion.png`` (run 17).
