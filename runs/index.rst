@@ -27,6 +27,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 16   all         release        (12-15)   0          (12-15)   n/a       n/a   n/a           r16_release
 17   citrine_pcl sign-off OPEN  +39.5     0          +19.4     14        0     3,347.4 (a)   r17_compact_top
 18   citrine_pcl sign-off OPEN  +39.7     0          +19.4     0         0     3,363.5 (a)   r18_final_top_eco
+19   all         release        (17, 18)  0          (17, 18)  n/a       n/a   n/a           r19_release_1_1
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
