@@ -82,9 +82,11 @@ P       4.752   2.160   23.76   1             +46.6/+15.0  +31.4/+20.0  16      
 59      4.752   2.592   21.60   14            -17.4/-22.3  +31.1/+20.2  0         kept
 ======= ======= ======= ======= ============= ============ ============ ========= ========================
 
-Widths and heights are in um. H2 is H with the routed repair's barred
-cells; 59a, P and 59 also keep the top's wires out of the engines (C10),
-and P was built with repair's area price raised to 20 at every stage.
+Widths and heights are in um. Pictures were drawn of layout 59 alone; the
+other builds were not kept once their figures were read. H2 is H with the
+routed repair's barred cells; 59a, P and 59 also keep the top's wires out of
+the engines (C10), and P was built with repair's area price raised to 20 at
+every stage.
 
 The spine of 19.44 um overflowed at the key builder in one placement (B,
 eight gcell edges three tracks over their full capacity at x = 340 to
