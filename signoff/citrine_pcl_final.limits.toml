@@ -59,7 +59,7 @@ min = 1000
 figure = "bench_latency_cycles"
 max = 26
 
-# top outline fixed at the base revision's RTL freeze: 1,195.02 x 200.88 um (240,055.6 um2)
+# top outline of release 1.1, derived from the top's own demand: 1,142.154 x 194.40 um (222,034.7 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 240056
+max = 222035
