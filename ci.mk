@@ -1,12 +1,14 @@
 # continuous integration: the RTL and testbench at both levels of both revisions, the engine flow through
 # placement with its stage gates and the equivalence proof, the early sign-off of both
-# levels, and the floorplan check of the placed engine
+# levels of the base and of the speed grade, and the floorplan check of the placed engine
+
+include grade.mk
 
 CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-bench ci-final-bench ci-early ci-floorplan
+.PHONY: ci ci-bench ci-final-bench ci-early ci-grade-early ci-floorplan
 
-ci: ci-bench ci-final-bench ci-flow ci-early ci-floorplan
+ci: ci-bench ci-final-bench ci-flow ci-early ci-grade-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
@@ -21,6 +23,14 @@ ci-early: $(ENGINE_DIR)/place/placed.def $(TOP_DIR)/synth/netlist.v
 	signoff run signoff/$(ENGINE).toml --early $(ENGINE_DIR)/place/placed.def --out $(CI_OUT)/$(ENGINE)_early
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth/netlist.v --out $(CI_OUT)/$(TOP)_early
 
+# the speed grade runs the base's RTL and testbench, so its levels get the lock, the design check
+# and the early sign-off: the grade engine placed, and the grade top synthesized on that engine's views
+ci-grade-early: $(GRADE_ENGINE_DIR)/place/placed.def $(GRADE_TOP_DIR)/synth/netlist.v
+	signoff run signoff/$(GRADE_ENGINE).toml --only lock,design --out $(CI_OUT)/$(GRADE_ENGINE)
+	signoff run signoff/$(GRADE_TOP).toml --only lock,design --out $(CI_OUT)/$(GRADE_TOP)
+	signoff run signoff/$(GRADE_ENGINE).toml --early $(GRADE_ENGINE_DIR)/place/placed.def --out $(CI_OUT)/$(GRADE_ENGINE)_early
+	signoff run signoff/$(GRADE_TOP).toml --early $(GRADE_TOP_DIR)/synth/netlist.v --out $(CI_OUT)/$(GRADE_TOP)_early
+
 # utilization is held to its target on the routed engine by make signoff, since the tree and
 # repair add cells; here the placed engine is held to the rest of the plan
 ci-floorplan: $(ENGINE_DIR)/place/placed.def
@@ -34,8 +44,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-engine-final
 	$(MAKE) --no-print-directory signoff-top-final
+	$(MAKE) --no-print-directory signoff-engine-grade
+	$(MAKE) --no-print-directory signoff-top-grade
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-final
+	$(MAKE) --no-print-directory checks-grade
 
 # the final revision's engine in the base floorplan, to GDS and views, then its whole sign-off
 .PHONY: signoff-engine-final
@@ -70,16 +83,16 @@ define handoff_level
 	done
 endef
 
-# handoff_views REVISION BUILD
+# handoff_views REVISION BUILD [LEVEL]
 define handoff_views
-	@cp $(2)/views/$(ENGINE).lef $(HANDOFF)/$(1)/$(ENGINE)/$(ENGINE).lef
-	@for corner in ss tt ff; do cp $(2)/views/$(ENGINE)_$$corner.lib $(HANDOFF)/$(1)/$(ENGINE)/ || exit 1; done
+	@cp $(2)/views/$(ENGINE).lef $(HANDOFF)/$(1)/$(or $(3),$(ENGINE))/$(ENGINE).lef
+	@for corner in ss tt ff; do cp $(2)/views/$(ENGINE)_$$corner.lib $(HANDOFF)/$(1)/$(or $(3),$(ENGINE))/ || exit 1; done
 endef
 
-# handoff_top_views REVISION BUILD: the block's own abstract and timing views, for the chip
+# handoff_top_views REVISION BUILD [LEVEL]: the block's own abstract and timing views, for the chip
 define handoff_top_views
-	@cp $(2)/views/$(TOP).lef $(HANDOFF)/$(1)/$(TOP)/$(TOP).lef
-	@for corner in ss tt ff; do cp $(2)/views/$(TOP)_$$corner.lib $(HANDOFF)/$(1)/$(TOP)/ || exit 1; done
+	@cp $(2)/views/$(TOP).lef $(HANDOFF)/$(1)/$(or $(3),$(TOP))/$(TOP).lef
+	@for corner in ss tt ff; do cp $(2)/views/$(TOP)_$$corner.lib $(HANDOFF)/$(1)/$(or $(3),$(TOP))/ || exit 1; done
 endef
 
 .PHONY: handoff
@@ -93,5 +106,9 @@ handoff:
 	$(call handoff_level,final,$(ENGINE),$(FINAL_ENGINE_DIR),build/signoff/$(ENGINE)_final)
 	$(call handoff_views,final,$(FINAL_ENGINE_DIR))
 	$(call handoff_top_views,final,$(FINAL_TOP_DIR))
+	$(call handoff_level,grade_1200,$(GRADE_TOP),$(GRADE_TOP_DIR),build/signoff/$(GRADE_TOP))
+	$(call handoff_level,grade_1200,$(GRADE_ENGINE),$(GRADE_ENGINE_DIR),build/signoff/$(GRADE_ENGINE))
+	$(call handoff_views,grade_1200,$(GRADE_ENGINE_DIR),$(GRADE_ENGINE))
+	$(call handoff_top_views,grade_1200,$(GRADE_TOP_DIR),$(GRADE_TOP))
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
