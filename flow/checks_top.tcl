@@ -185,9 +185,11 @@ proc check_overflow {report adjustment} {
   close $handle
   set edges 0
   set over 0
+  # the reported capacity is the whole track count less the reserve, rounded down, so the whole
+  # count is the least whole number that rounds to it
   foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
     incr edges
-    if {$usage > $capacity / (1.0 - $adjustment)} {
+    if {$usage > ceil($capacity / (1.0 - $adjustment) - 1e-6)} {
       incr over
     }
   }
