@@ -21,6 +21,10 @@ CHECK_TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_TOP)/final/final.v) $(C
 CHECK_ENGINE_SIGNOFF ?= build/signoff/pcl_engine
 CHECK_TOP_SIGNOFF ?= build/signoff/citrine_pcl
 
+# the levels whose constraints the checks read: a speed grade's levels have their own
+CHECK_ENGINE_LEVEL ?= pcl_engine
+CHECK_TOP_LEVEL ?= citrine_pcl
+
 # stages of a level, latest first
 CHECK_BUILD ?= build
 check_stages = $(addprefix $(CHECK_BUILD)/$(1)/,final/final.def route/routed.def cts/cts.def place/placed.def)
@@ -28,13 +32,14 @@ CHECK_ENGINE_STAGES ?= $(call check_stages,pcl_engine)
 CHECK_TOP_STAGES ?= $(call check_stages,citrine_pcl)
 CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
 
-.PHONY: checks checks-final checks-negative \
+.PHONY: checks checks-final checks-grade checks-negative \
         check-scan check-scan-engine check-scan-top check-xprop check-xprop-engine check-xprop-top \
         check-slvt check-slvt-engine check-slvt-top check-utilization check-clocks check-clocks-engine \
         check-clocks-top check-channels check-engine-gds check-flat-timing \
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-        compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative
+        compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative \
+        check-clocks-spare-negative compare-engines-grade compare-engines-grade-negative
 
 # the checks of each level, then those of the project as a whole
 CHECKS_LEVELS := check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
@@ -48,10 +53,20 @@ checks-final:
 	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final \
 	  CHECK_TOP_CHAINS=build/citrine_pcl/scan/chains.txt CHECK_TOP_STAGES=build/final/citrine_pcl/final/final.def
 
+# the level checks on the 1.2 GHz speed grade: its levels from build/grade with their own constraints
+# and sign-off runs, the top's port registers held a spare inside the limit; then its engine's pins
+# against the base engine's
+checks-grade: compare-engines-grade
+	@$(MAKE) --no-print-directory $(CHECKS_LEVELS) CHECK_ROOT=build/checks/grade CHECK_BUILD=build/grade \
+	  CHECK_ENGINE=build/grade/pcl_engine CHECK_TOP=build/grade/citrine_pcl \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_1200 \
+	  CHECK_ENGINE_LEVEL=pcl_engine_1200 CHECK_TOP_LEVEL=citrine_pcl_1200 CHECK_PORT_SPARE=5
+
 checks: $(CHECKS_LEVELS) compare-engines check-eco-proof
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
-                 compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative
+                 compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative \
+                 check-clocks-spare-negative compare-engines-grade-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -117,29 +132,46 @@ check-utilization-negative:
 	  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) $(CHECK_CASES)/utilization_full.def
 
 # clock insertion and skew per corner: the engine's figures, and the top timed flat
-CHECK_ENGINE_SDCS := constraints/pcl_engine/func.sdc constraints/pcl_engine/shift.sdc
-CHECK_TOP_SDCS := constraints/citrine_pcl/func.sdc constraints/citrine_pcl/shift.sdc
+CHECK_ENGINE_SDCS := constraints/$(CHECK_ENGINE_LEVEL)/func.sdc constraints/$(CHECK_ENGINE_LEVEL)/shift.sdc
+CHECK_TOP_SDCS := constraints/$(CHECK_TOP_LEVEL)/func.sdc constraints/$(CHECK_TOP_LEVEL)/shift.sdc
+# ps that the top's port registers keep inside their limit
+CHECK_PORT_SPARE ?= 0
 
 check-clocks: check-clocks-engine check-clocks-top
 
 check-clocks-engine:
 	@python3 scripts/check_clocks.py --top pcl_engine --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v \
-	  --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics --sdc constraints/pcl_engine/func.sdc \
+	  --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics --sdc constraints/$(CHECK_ENGINE_LEVEL)/func.sdc \
 	  $(addprefix --mode-sdc ,$(CHECK_ENGINE_SDCS)) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/clocks
 
 check-clocks-top:
 	@python3 scripts/check_clocks.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
 	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
 	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
-	  --sdc constraints/citrine_pcl/func.sdc \
-	  $(addprefix --mode-sdc ,$(CHECK_TOP_SDCS) $(CHECK_ENGINE_SDCS)) --judge-ports --layout $(CHECK_TIMER) \
-	  --work $(CHECK_ROOT)/clocks
+	  --sdc constraints/$(CHECK_TOP_LEVEL)/func.sdc \
+	  $(addprefix --mode-sdc ,$(CHECK_TOP_SDCS) $(CHECK_ENGINE_SDCS)) --judge-ports --spare $(CHECK_PORT_SPARE) \
+	  --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/clocks
 
 check-clocks-negative:
 	@$(CHECK_NEGATIVE) --expect "limits clock-path slew" -- python3 scripts/check_clocks.py --top pcl_engine \
 	  --netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
 	  --sdc constraints/pcl_engine/func.sdc --mode-sdc $(CHECK_CASES)/clock_slew_limit.sdc --layout $(CHECK_TIMER) \
 	  --work $(CHECK_ROOT)/negative/clocks
+
+# the released top, whose worst port register lies about 41 ps from the mean, against the speed
+# grade's period (limit 41.7 ps) and a spare of 5 ps
+CHECK_SPARE_SIGNOFF := build/signoff/citrine_pcl
+CHECK_SPARE_ENGINE_SIGNOFF := build/signoff/pcl_engine
+CHECK_SPARE_SDCS := $(foreach level,citrine_pcl_1200 pcl_engine_1200,constraints/$(level)/func.sdc constraints/$(level)/shift.sdc)
+
+check-clocks-spare-negative:
+	@$(CHECK_NEGATIVE) --expect "over 36.7 ps \(limit 41.7 ps, 5% of the period, less 5.0 ps spare\)" -- \
+	  python3 scripts/check_clocks.py --top citrine_pcl --netlist $(CHECK_SPARE_SIGNOFF)/layout/final.v \
+	  --spef-dir $(CHECK_SPARE_SIGNOFF)/parasitics --block pcl_engine \
+	  --block-netlist $(CHECK_SPARE_ENGINE_SIGNOFF)/layout/final.v \
+	  --block-spef-dir $(CHECK_SPARE_ENGINE_SIGNOFF)/parasitics --sdc constraints/citrine_pcl_1200/func.sdc \
+	  $(addprefix --mode-sdc ,$(CHECK_SPARE_SDCS)) --judge-ports --spare 5 --layout $(CHECK_TIMER) \
+	  --work $(CHECK_ROOT)/negative/clocks_spare
 
 # channels between neighbouring engines
 check-channels:
@@ -167,7 +199,7 @@ check-flat-timing:
 	@python3 scripts/check_flat_timing.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
 	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
 	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
-	  $(call CHECK_FLAT_MODES,citrine_pcl) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/flat_timing
+	  $(call CHECK_FLAT_MODES,$(CHECK_TOP_LEVEL)) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/flat_timing
 
 # a level without parasitics, and the engine at a period it cannot meet
 check-flat-timing-negative:
@@ -194,6 +226,25 @@ compare-engines-negative: $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_FIN
 	@mkdir -p $(CHECK_ROOT)/negative
 	@python3 scripts/check_bad_copy.py move-pin $(CHECK_FINAL_ENGINE)/views/pcl_engine.lef $(CHECK_ROOT)/negative/moved_pin.lef
 	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_ENGINES) --final-lef $(CHECK_ROOT)/negative/moved_pin.lef
+
+# the base engine against the 1.2 GHz speed grade's, which keeps every pin where the base engine
+# has it; the table in doc/ is this check's output. The grade's views are read as they are, not
+# remade, as grade.mk builds them while the grade's sign-off may be reading them.
+CHECK_GRADE_ENGINE := build/grade/pcl_engine
+COMPARE_GRADE = python3 scripts/compare_engines.py --base-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
+  --base-def $(CHECK_ENGINE)/final/final.def --final-def $(CHECK_GRADE_ENGINE)/final/final.def \
+  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) --limit 52.9 --label "1.2 GHz" --kind "speed grade"
+
+compare-engines-grade:
+	@$(COMPARE_GRADE) --final-lef $(CHECK_GRADE_ENGINE)/views/pcl_engine.lef --table doc/engine_grade.rst \
+	  --target compare-engines-grade
+
+compare-engines-grade-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py move-pin $(CHECK_GRADE_ENGINE)/views/pcl_engine.lef \
+	  $(CHECK_ROOT)/negative/moved_pin_grade.lef
+	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_GRADE) \
+	  --final-lef $(CHECK_ROOT)/negative/moved_pin_grade.lef
 
 # the final top's patched netlist is proved equal to the final RTL, and a patch with one changed
 # endpoint left out is not

@@ -46,6 +46,7 @@ def check(args):
     if port_registers == 0:
         raise CheckError(f"no registers on port paths in {log}")
     limit = period * PORT_LIMIT_PCT / 100.0
+    allowed = limit - args.spare
 
     figures = []
     for line in lines:
@@ -65,11 +66,18 @@ def check(args):
     text = f"{args.top}{blocks}, {registers} registers, {port_registers} on port paths: {text}"
     if not args.judge_ports:
         return True, f"{text} (figures only at this level)"
-    late = [(corner, offset, where) for corner, low, high, skew, offset, where in figures if offset > limit]
+    late = [(corner, offset, where) for corner, low, high, skew, offset, where in figures if offset > allowed]
+    rule = f"limit {limit:.1f} ps, {PORT_LIMIT_PCT:.0f}% of the period"
+    if args.spare:
+        # a spare keeps the port registers that much inside the limit
+        rule = f"{rule}, less {args.spare:.1f} ps spare"
+        over, bound = f"{allowed:.1f} ps ({rule})", f"within {allowed:.1f} ps: {rule}"
+    else:
+        over, bound = f"{limit:.1f} ps", rule
     if late:
         corner, offset, where = late[0]
-        return False, f"{text}; {where} is {offset:.1f} ps from the mean at {corner}, over {limit:.1f} ps"
-    return True, f"{text} (limit {limit:.1f} ps, {PORT_LIMIT_PCT:.0f}% of the period)"
+        return False, f"{text}; {where} is {offset:.1f} ps from the mean at {corner}, over {over}"
+    return True, f"{text} ({bound})"
 
 
 def main():
@@ -80,7 +88,13 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--judge-ports", action="store_true",
                         help="fail where a register on a port path lies too far from the mean clock arrival")
+    parser.add_argument("--spare", type=float, default=0.0, metavar="PS",
+                        help="with --judge-ports, ps that a port register must keep inside the limit")
     args = parser.parse_args()
+    if args.spare < 0:
+        parser.error("--spare cannot be negative")
+    if args.spare and not args.judge_ports:
+        parser.error("--spare judges the port registers, so it needs --judge-ports")
     run_check(f"check-clocks-{args.top}", lambda: check(args))
 
 
