@@ -14,6 +14,21 @@ citrine_pcl,setup_slack_ns,0.039544
 citrine_pcl,synth_cells,8918
 citrine_pcl,timed_endpoints,15679
 citrine_pcl,wire_length_um,419823
+citrine_pcl_1200,bench_latency_cycles,24
+citrine_pcl_1200,bench_lookups_per_kcycle,1000
+citrine_pcl_1200,cell_area_um2,3626.86
+citrine_pcl_1200,core_area_um2,222035
+citrine_pcl_1200,die_area_um2,222035
+citrine_pcl_1200,excepted_endpoints,18
+citrine_pcl_1200,exceptions,9
+citrine_pcl_1200,hold_slack_ns,0.012604
+citrine_pcl_1200,max_delays_ns,2.19333
+citrine_pcl_1200,period_ns,0.83333
+citrine_pcl_1200,power_mw,1201.56
+citrine_pcl_1200,setup_slack_ns,0.014574
+citrine_pcl_1200,synth_cells,8948
+citrine_pcl_1200,timed_endpoints,15679
+citrine_pcl_1200,wire_length_um,496079
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
 citrine_pcl_final,cell_area_um2,3363.49
@@ -44,6 +59,21 @@ pcl_engine,setup_slack_ns,0.052837
 pcl_engine,synth_cells,7696
 pcl_engine,timed_endpoints,14065
 pcl_engine,wire_length_um,246013
+pcl_engine_1200,bench_latency_cycles,24
+pcl_engine_1200,bench_lookups_per_kcycle,1000
+pcl_engine_1200,cell_area_um2,1790.5
+pcl_engine_1200,core_area_um2,24144.5
+pcl_engine_1200,die_area_um2,24144.5
+pcl_engine_1200,excepted_endpoints,136
+pcl_engine_1200,exceptions,3
+pcl_engine_1200,hold_slack_ns,0.010796
+pcl_engine_1200,max_delays_ns,0.68333
+pcl_engine_1200,period_ns,0.83333
+pcl_engine_1200,power_mw,146.932
+pcl_engine_1200,setup_slack_ns,0.037935
+pcl_engine_1200,synth_cells,7619
+pcl_engine_1200,timed_endpoints,14065
+pcl_engine_1200,wire_length_um,225911
 pcl_engine_final,bench_latency_cycles,24
 pcl_engine_final,bench_lookups_per_kcycle,1000
 pcl_engine_final,cell_area_um2,1879.95
