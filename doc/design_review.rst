@@ -368,3 +368,150 @@ found while the outline was built.
      - medium
      - The routed repair bars the same cells.
      - run 17
+
+Speed grade
+-----------
+
+The plan of the 1.2 GHz speed grade (Speed grade in the specification) was
+reviewed against its budgets and limits with the released figures. Cases G1
+to G5 came from that review. Cases G6 to G12 came from a reviewer who had
+no part in the written section and had only the requirements and the
+specification; the section was corrected for each, and the layout was not
+changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Flat setup on the released layouts is +30.5 ps while every top class
+       is higher, so the flat worst path is inside an engine, 22.3 ps worse
+       than the engine's own sign-off (+52.8 ps), and -25.1 ps at
+       833.33 ps. An engine closed to +3 ps on its own would leave flat
+       timing near -19 ps.
+     - high
+     - The path is ``key_out[51]`` to ``u_leaf.hit_out[5]`` in every
+       engine. The gap is the layout tool's timer counting multi-input
+       switching on two compare gates, which the sign-off's timer does not:
+       the engine alone gives +30.5 ps in the first and +52.8 ps in the
+       second. The grade engine's repair aims at 15 ps in the layout
+       tool's timer, so its paths hold flat.
+     - run 20: the grade engine flat in the released top (+34.2 ps inside
+       the engines), then in the grade's top (+34.2 ps)
+   * - G2
+     - The port-register limit becomes 41.7 ps against 41.0 ps measured on
+       release 1.1, and the result registers' late clock is also the useful
+       skew of the merge-to-result path.
+     - high
+     - The top's tree is built again on the grade engine's views, which
+       carry its 15.4 ps later insertion, and the result valid takes the
+       result bank's late clock. Not met: the result registers stand
+       58.3 ps from the mean with the engines flat and 40.6 ps at the
+       sign-off, against the plan's 35 ps. With one late buffer in place of
+       two the layout missed setup by 5.5 ps. Listed as open.
+     - run 20 (``check-clocks-top`` on the grade, the top's port skew)
+   * - G3
+     - The column merge keeps +36 ps on layout 59 and +8.6 ps on 59a, -19.6
+       and -47.0 ps at 833.33 ps, because launch and capture part early on
+       a 640 ps tree under 5% on-chip variation.
+     - high
+     - The cause was both the clock and the placement: on layout 59 the
+       column merge's capture clock came 85 ps before its launch, common to
+       the tree's second level only, and the placer spread each merge bank
+       over up to 280 um, so a change in the east column moved the west
+       column merge's registers 62 um east. The grade fixes the banks in
+       blocks at their engines' outputs, runs their outputs on M6 and M7,
+       and hangs their clock gates on one branch (pessimism removal on the
+       result stage from 16.8 to 44.3 ps). Not met: a layout that differs
+       in placement density (0.51 for 0.50) moves the column merge by
+       17.3 ps and the result stage by 13.2 ps, over the 10 ps asked.
+       Listed as open.
+     - run 20 (flat classes of both layouts)
+   * - G4
+     - The child-address reserve at 833.33 ps is between -2.8 and +4 ps
+       above 150 ps on the released engine, and a 1.2 GHz base engine that
+       grows by more than 1.8 points leaves the final revision's grade no
+       room under 56%.
+     - medium
+     - The locked limit holds the SRAM address pins to 683.33 ps. The grade
+       engine keeps 179.6 ps (node) and 206.5 ps (leaf) of reserve at SS
+       after hold repair and routes at 51.8%, under the 52.9% cap.
+     - run 20 (the engine's child-address reports, ``make
+       compare-engines-grade``)
+   * - G5
+     - The limits changed only the period: the SRAM address bound
+       (738.88 ps), the bound from the second synchronizer to the result
+       valid (868.88 ps, longer than the new period) and the SRAM analysis
+       power would each pass if left.
+     - medium
+     - The locked limits set the longest ``set_max_delay`` to 683.33 ps in
+       the engine and 813.33 ps in the top, and the SRAM power to 3.2 and
+       5.34 mW. The grade's constraints carry both bounds.
+     - every sign-off of the grade's levels (``sdc``, ``power``, ``ir``)
+   * - G6
+     - The grade top's result registers stand 58.3 ps from the mean with
+       the engines flat, over the 41.7 ps limit, so ``check-clocks-top``
+       fails, and the section did not say so.
+     - high
+     - The section states the failure, and ``signoff/pending`` lists it
+       with its figure and cause (G7).
+     - run 20 (``check-clocks-top`` on the grade)
+   * - G7
+     - The tree clocks the engines' pins 44 to 48 ps earlier than on
+       release 1.1, so the engines' registers come 28 to 33 ps earlier,
+       about 30 ps more than the grade engine's later insertion needs; the
+       mean falls 10.1 ps and the result registers gain 17.3 ps against it.
+     - medium
+     - Stated as the cause of G6. Balancing the engines' pins to keep
+       release 1.1's register arrivals is the next step; not done here.
+     - run 20 (flat clock figures)
+   * - G8
+     - With the grade engine in the released top the header class loses
+       37.3 ps, but the engine's later insertion can move the mean by at
+       most 15.4 ps.
+     - medium
+     - The section now says that at most 15.4 ps comes from the mean and
+       that the rest was not traced. The grade's own top keeps +39.9 ps on
+       the class.
+     - run 20 (flat classes)
+   * - G9
+     - The final revision adds 3.15 points, not 3.1, so a base engine at
+       the 52.9% cap leaves a final engine at 56.05%, over 56%; and the
+       final's shift would leave the grade's node reserve at 143.3 ps,
+       short of the 150 ps bound that the final engine's constraints keep.
+     - medium
+     - The section derives the cap as 52.85% (the grade routes at 51.8%)
+       and states that the final revision's grade must be timed against
+       the period alone on the child address, which is what it needs.
+     - run 20 (utilization), the final revision's grade (a later job)
+   * - G10
+     - The result valid's new bound and the test ports' 40% budget had no
+       slack shown, the reset's split was not defined, and the window in
+       which ``rst_n`` may fall before a reset's first edge shrinks from
+       189 to 133 ps at 1.2 GHz.
+     - medium
+     - The budget table gives both (+582.6 ps and +58.2 ps at the
+       sign-off), and the section defines the split and states the window.
+       The interface document gives the grade's clock.
+     - run 20 (the top's whole sign-off)
+   * - G11
+     - The two compare gates differ by 25.1 ps against a 22.3 ps gap, and
+       the 10 ps of flat setup behind the engine's repair target was not
+       stated, while the flow read 15.5 ps below flat timing.
+     - low
+     - The section gives the 2.8 ps that the other stages give back, the
+       10 ps requirement, and the 15 ps target as 10 ps plus 5 ps against
+       the difference in extraction.
+     - run 20
+   * - G12
+     - The merge changes are credited to the merge classes, yet pair merge
+       to column merge falls from +22.5 to +14.6 ps and is the grade top's
+       thinnest class.
+     - low
+     - The section gives the gains and the 7.9 ps loss by class.
+     - run 20 (flat classes)

@@ -190,6 +190,45 @@ and are meant for placing the block in the chip and for timing the chip's
 paths to its ports; the block's own sign-off and flat timing (run 17, and
 run 18 for the final) are the reference for its inside.
 
+1.2 GHz speed grade
+-------------------
+
+The speed grade (``citrine_pcl_1200`` with ``pcl_engine_1200``) is the same
+block at 1.2 GHz. Its outline, pins, pin order, bump plan, ports and
+cycle-level behaviour are those of release 1.1's base top, and its
+hand-off views stand in ``build/handoff/grade_1200`` under the level names
+``citrine_pcl_1200`` and ``pcl_engine_1200``, with the same files as above;
+the cells and modules inside keep the names ``citrine_pcl`` and
+``pcl_engine``. What differs for integration:
+
+============================== ======================== ========================
+Item                           Release 1.1 base         1.2 GHz grade
+============================== ======================== ========================
+``clk`` period (func)          888.88 ps                833.33 ps
+test ports, 40% of the period  355.552 ps               333.332 ps
+result valid after the second  868.88 ps                813.33 ps
+synchronizer
+mean clock arrival, SS         639.1 ps                 629.0 ps
+``clk`` to the engines' pins   409.1 to 419.4 ps        365.3 to 371.3 ps
+port registers from the mean   28.3 ps (sign-off)       40.6 ps (sign-off)
+engine insertion               249.0 ps                 264.4 ps
+SRAM analysis power            3.0 and 5.0 mW           3.2 and 5.34 mW
+engine power (TT, workload)    137.7 mW                 146.9 mW
+static drop, top worst rail    1.81%                    1.93%
+static drop, engine            0.346%                   0.334%
+============================== ======================== ========================
+
+The header input delay (400 ps) and the result output delay (355 ps) are
+the same absolute budgets, so the chip's paths to the block's ports keep
+their timing and only the internal margin shrinks. The grade's SDC
+differs from the base's only in the rows above; its shift constraints are
+the base's. The grade's result registers stand 58.3 ps after the mean
+clock arrival with the engines flat, over the project's 41.7 ps limit,
+while the top's own sign-off measures 40.6 ps; a chip that times the
+block's result ports against the mean arrival should take the later
+figure. The engine's timing views carry its later insertion, and the
+grade's top tree is balanced to them.
+
 Changes since release 1.0
 -------------------------
 
@@ -222,6 +261,11 @@ Open items
   ``check-engine-gds`` shows that each block's GDS holds that engine GDS
   unchanged. At the sign-off's release bars, where nothing may stay open,
   both tops fail on that item alone (run 19); both engines pass them.
+- The speed grade's top shows the same ``drc`` markers inside its engines
+  and stays open on that item alone; its result registers miss the
+  project's flat port-register limit and 5 ps spare (58.3 ps against
+  41.7 ps), and its merge paths move by 13 to 17 ps between layouts that
+  differ only in placement density (run 20).
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
   clock tree, budgets), and run 18 gives its own timing and drop.

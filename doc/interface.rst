@@ -20,7 +20,7 @@ except during and just after a reset.
 =============== ===== ===== ==========================================================
 Port            Dir   Width Meaning
 =============== ===== ===== ==========================================================
-``clk``         in    1     lookup clock, 1.125 GHz
+``clk``         in    1     lookup clock, 1.125 GHz (1.2 GHz in the speed grade)
 ``rst_n``       in    1     reset, active low, asserted asynchronously
 ``hdr_valid``   in    1     a packet is present in this cycle
 ``hdr_type``    in    1     0 lookup, 1 configuration

@@ -514,3 +514,227 @@ stage, and 18.3 ps routed (run 11). Its worst child-address path now starts
 at the root step's ``width_even`` and runs through the shift into the level
 1 address. The final engine's whole sign-off has +29.1 ps of setup and
 +9.4 ps of hold (run 13).
+
+Speed grade
+-----------
+
+The speed grade runs the base revision at 1.2 GHz (833.33 ps), which gives
+1.2 G lookups/s from the same frozen RTL, testbench, SRAMs, pins and
+outlines. It is built as two levels of its own, ``pcl_engine_1200`` and
+``citrine_pcl_1200``, beside the released ones, which stay as they are. Each
+has its own constraints (``constraints/pcl_engine_1200``,
+``constraints/citrine_pcl_1200``), layout settings and sign-off
+configuration. Only the period and the bounds that follow from it change:
+
+============================================ =============== ===============
+Item                                         1.125 GHz       1.2 GHz
+============================================ =============== ===============
+period (func)                                888.88 ps       833.33 ps
+SRAM address pins (``set_max_delay``)        738.88 ps       683.33 ps
+reset synchronizer to result valid           868.88 ps       813.33 ps
+test ports, 40% of the period                355.552 ps      333.332 ps
+port registers, 5% of the period             44.4 ps         41.7 ps
+SRAM analysis power, 256x64 and 256x128      3.0 and 5.0 mW  3.2 and 5.34 mW
+============================================ =============== ===============
+
+The header input delay (400 ps), the result output delay (355 ps), the
+uncertainties, the reset's 700 ps split, SLVT at most 35%, and the drop
+budgets of 0.5% in an engine and 2.5% in the top are unchanged. The shift
+mode is unchanged, so both grade levels use the base constraints of that
+mode.
+
+Budget at 833.33 ps
+~~~~~~~~~~~~~~~~~~~
+
+The table gives each path class's slack on the released layouts (layouts
+59 and the base engine of run 07) timed flat at 833.33 ps with both levels'
+sign-off parasitics, then the same with the grade's engine in the released
+top, and on the grade's own layouts (run 20). Each class is its worst
+endpoint at SS.
+
+================================ ============= ============== =============
+Path class                       Released      Grade engine   Grade
+================================ ============= ============== =============
+inside an engine (leaf compare)  -25.0 ps      +34.2 ps       +34.2 ps
+engine to pair merge             -4.8 ps       +29.8 ps       +43.6 ps
+pair merge to column merge       +22.5 ps      +22.5 ps       +14.6 ps
+column merge to result           +1.6 ps       +1.6 ps        +27.0 ps
+header to ingress                +11.8 ps      -25.5 ps       +39.9 ps
+key builder                      +42.1 ps      +42.1 ps       +46.0 ps
+reset pin to first synchronizer  +31.2 ps      +31.2 ps       +32.5 ps
+second synchronizer to result    n/a           n/a            +582.6 ps
+test outputs (40%)               n/a           n/a            +58.2 ps
+================================ ============= ============== =============
+
+The last two rows are from the grade top's own sign-off. The reset keeps its
+split of the 700 ps by which ``rst_n`` falls before the first edge of a
+reset: 160 ps from the pin to the first synchronizer and 520 ps from its
+output to the ingress valid. The result valid's bound from the second
+synchronizer becomes one period less 20 ps, 813.33 ps. At 1.2 GHz the
+700 ps leave 133 ps of the cycle before, against 189 ps at 1.125 GHz, in
+which ``rst_n`` may fall for a reset to start at that edge.
+
+The gains come from these changes, each given below: the engine is
+synthesized and repaired for the new period (the leaf compare and the
+engine's outputs); the header registers stand at the spine's west end
+(header to ingress); the merge banks stand at fixed places and their
+clock gates share one branch of the tree (engine to pair merge, +13.8 ps,
+and column merge to result, +25.4 ps); and the routed repair reads the port
+budgets on extracted wires (header to ingress). The merge changes cost the
+pair-to-column class 7.9 ps, and it is the grade top's thinnest. With the
+grade's engine in the released top the header class loses 37.3 ps. The
+engine's later insertion moves the mean arrival that the header budget
+counts from by at most 15.4 ps, and the rest of the loss was not traced.
+
+The child-address step keeps its 150 ps reserve: the address pins are held
+to 683.33 ps, so the reserve is the slack against that bound plus 150 ps.
+The leaf SRAM's clock-to-output (218 ps typical, 240 ps derated) feeds the
+rule compare, which is the engine's worst class.
+
+Multi-input switching
+~~~~~~~~~~~~~~~~~~~~~
+
+The released layouts had +30.5 ps of flat setup against +52.8 ps at the
+engine's own sign-off, and the flat worst path lay inside every engine:
+``g_level[5].u_level.key_out[51]`` to ``u_leaf.hit_out[5]``, +30.5 ps in all
+eight. The gap is not a context effect. Timed alone, with its own
+constraints and parasitics, the engine gives the same +30.5 ps in the layout
+tool's timer and +52.8 ps in the sign-off's timer. The clock terms of the
+path agree (24.1 ps of launch after capture once common-path pessimism is
+removed, in both). The data path differs mostly on two gates of the
+compare, an ``AO32x1`` (99.1 ps against 88.2 ps) and an ``OA332x2``
+(99.3 ps against 85.1 ps), 25.1 ps together, of which the other stages give
+back 2.8 ps. Where two inputs of a gate switch together, the layout tool's
+timer adds a delay for multi-input switching (10.4 ps on the ``AO32x1``
+input ``A2``), and the sign-off's timer does not.
+
+The project's flat check runs in the layout tool's timer, as does the
+engine's flow, whose own timing showed +15.0 ps on the same path. The
+grade therefore sets the engine's repair target in that timer. The grade
+must keep 10 ps of flat setup at SS. On the released engine the flow's own
+timing read 15.5 ps below the flat figure on the same path, so a target of
+10 ps would do; the repair aims at 15 ps to keep 5 ps against the difference
+between the flow's extraction and the sign-off's. Flat
+timing of the grade's engine in the released top gives +34.2 ps inside the
+engines, and its own sign-off gives +37.9 ps.
+
+Engine
+~~~~~~
+
+``pcl_engine_1200`` is synthesized for 833.33 ps and laid out in the base
+engine's floorplan, read from the base engine's grid database, with every
+pin where the base engine has it (``[frozen]`` pins, pin order and outline
+against the base engine, and ``make compare-engines-grade``). Synthesis
+mixes the three Vt flavors, and the repair changes a cell's Vt before it
+upsizes it, so that area stays within the cap. The final revision adds
+119.0 um2 of cells, 3.15 points of the 3,779.5 um2 free, so a base engine
+at or below 52.85% leaves a final engine of the same grade within 56%. The
+plan's cap of 52.9% rounds that up. The grade routes at 51.8%.
+
+============================== ============== ==============
+Figure                         Base (run 07)  Grade (run 20)
+============================== ============== ==============
+routed utilization             51.1%          51.8%
+SLVT share (``check-slvt``)    7.6%           11.0%
+setup at sign-off              +52.8 ps       +37.9 ps
+hold at sign-off               +15.1 ps       +10.8 ps
+child-address reserve, node    204.6 ps       179.6 ps
+child-address reserve, leaf    214.0 ps       206.5 ps
+clock insertion (mean)         249.0 ps       264.4 ps
+============================== ============== ==============
+
+The child-address reserves are 150 ps plus the flow's slack against the
+address bound at SS after hold repair. The final revision's shift took
+36.3 ps of the node reserve at 1.125 GHz, which would leave 143.3 ps on
+the grade: positive, as the final revision needs, but short of the 150 ps
+bound that the final engine's constraints keep from the base's, which its
+speed grade will therefore time against the period alone. The grade's clock insertion is
+15.4 ps later than the base's, with the same tree settings. It was not held
+to the base's: the top's tree is built again on the grade engine's timing
+views, which carry the later insertion, and balances the top to it. It
+overshoots (Clock plan at 1.2 GHz below).
+
+Top
+~~~
+
+``citrine_pcl_1200`` is laid out in release 1.1's outline, grid and bump
+plan, with the top's pins, pin order and outline held to the base top's by
+``[frozen]``, and the grade engine's abstract and timing views. The base
+top's scripts are used as they are. The grade's layout settings add five
+things, which the base top does not have, each for a cause found on the
+grade's earlier layouts (run 20):
+
+- The header registers stand at the spine's west end, at their pins'
+  height where the spine allows. The tag line had drawn the 16 tag
+  registers 400 um into the spine (x = 410 to 630 um), so the header input,
+  which has 433 ps after its 400 ps budget, spent 440 ps on repeaters. At
+  the clock tree stage this took the top's worst setup from -76.7 ps to
+  +28.2 ps.
+- Each merge bank's registers and clock gate stand in a block of four rows
+  at the output pins of its engines, fixed while the logic around them is
+  placed. The placer had spread each bank over up to 280 um of the spine,
+  with part of pair bank 0 next to the column merge and 250 um from its
+  engines. The pair banks stand at their engine columns' outputs, the east
+  half's column merge beside pair bank 3, and the west half's column merge
+  at x = 652 um, which splits the 900 um from pair bank 0 to the result
+  registers between the column merge and the result stage.
+- The merge banks' outputs run on M6 and M7, so that their delay does not
+  follow the detours at the key builder's cluster.
+- The clock gates of the pair, column and result banks, the pair valid
+  registers and the result valid hang on one buffer, which the tree
+  balances as a sink with the time behind it. Launch and capture of the
+  merge paths then share the tree down to that buffer, about 370 ps of
+  the 690 ps to the registers: the column-to-result path's pessimism removal grew from
+  16.8 ps on layout 59 to 44.3 ps.
+- The routed repair reads the port budgets again on extracted wires before
+  it repairs. Read on unextracted wires, the mean-arrival register was one
+  whose extracted arrival is 15 ps from the mean, so the repair padded the
+  header inputs for hold against a reference 12 ps earlier than the
+  sign-off's at FF, and they missed setup by 12.4 ps at the sign-off.
+
+The check that stops global routing at an overflow of a gcell's whole
+capacity counted a fraction of a track: it now takes the whole capacity as
+the least whole number of tracks that the reserve rounds down to the
+reported capacity.
+
+The margin of the merge classes still moves with the layout. Rebuilt with
+a placement density of 0.51 in place of 0.50, the grade's top has the
+column merge at -2.7 ps and the result stage at +13.8 ps flat, against
++14.6 and +27.0 ps (run 20). Rebuilt with the east column at 2.160 um, the
+width that moved them on release 1.1, the result stage ends at -135.8 ps at
+the sign-off. The fixes above removed the bank spread and most of the
+unshared clock path, but not the dependence of these long paths on the
+placement of the logic between the banks.
+
+Clock plan at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the grade's routed top (run 20), timed flat with
+both levels' own parasitics.
+
+=============================================== ============== ==============
+Figure                                          SS             FF
+=============================================== ============== ==============
+mean arrival over all registers                 629.0 ps       389.5 ps
+register arrivals, all levels                   611.4 to 687.3 372.0 to 427.2
+``clk`` to each engine's clock pin              365.3 to 371.3 not measured
+port registers against the mean, worst          58.3 (result)  35.2 (result)
+port-register spread at the top's sign-off      40.6 ps        24.2 ps
+=============================================== ============== ==============
+
+The tree delivers the clock to the engines' pins 44 to 48 ps earlier than
+on release 1.1, which puts the engines' registers 28 to 33 ps earlier
+(629.7 to 635.7 ps against 658.1 to 668.4 ps), about 30 ps more than the
+grade engine's 15.4 ps later insertion needs. The mean falls by 10.1 ps
+while the result registers move 7.2 ps later. The result
+registers keep the two buffers after the tree that release 1.1 gives them,
+and the result valid takes them too. Their limit is 5% of the period,
+41.7 ps, and the plan is 35 ps or less from the mean. The grade's top does
+not meet the plan: the sign-off's spread is 40.6 ps, inside the limit by
+1.1 ps, and with the engines flat the result registers stand 58.3 ps after
+the mean, over it, so ``check-clocks-top`` fails on the grade. With one
+buffer the layout missed setup by 5.5 ps at the sign-off, on the column
+merge, and flat timing by 7.0 ps (run 20). Balancing the engines' pins to
+keep release 1.1's register arrivals would take back most of the 17.3 ps
+that the result registers gained against the mean. The failing check and
+the merge classes' spread are listed in ``signoff/pending``.
