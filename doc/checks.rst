@@ -42,7 +42,10 @@ Target                          Measures                                       L
 =============================== ============================================== ===================
 
 ``make checks`` runs every check and ``make checks-negative`` every negative
-target. The tools that the checks run are named in the tools folder.
+target. ``make checks-final`` runs the level checks on the final revision
+and ``make checks-grade`` on the 1.2 GHz speed grade, with that level's own
+constraints and sign-off runs, and ``compare-engines-grade``. The tools that
+the checks run are named in the tools folder.
 
 Inputs
 ------
@@ -157,6 +160,12 @@ check, so the figures are reported and not judged here. At the top the
 engines are flat, so their registers count in the mean, and a port path that
 ends or starts inside an engine is judged too, which the sign-off leaves out.
 
+On the speed grade the limit is 5% of 833.33 ps (41.7 ps), and the top's
+port registers must keep 5 ps inside it (``--spare``, 36.7 ps). The negative
+target ``check-clocks-spare-negative`` judges the base top, whose worst port
+register lies 41.0 ps from the mean, against the grade's period with that
+spare, and the check then fails on it.
+
 The SDC sets no limit on clock-path slew today, so clock-pin slew is not
 measured beyond the sign-off's typical corner. The check fails if any mode's
 SDC of either level gains such a limit (``set_max_transition`` on clocks or
@@ -215,6 +224,11 @@ and fails on any pin that moved, was added or was removed, or on a final
 engine over 56%. It writes the table ``doc/engine_revisions.rst``. Its
 negative target moves the first pin of a copy of the final abstract by one
 M5 pitch, and the check then fails on it.
+
+``compare-engines-grade`` compares the speed grade's engine with the base
+engine in the same way, with its utilization held to 52.9%, and writes
+``doc/engine_grade.rst``. Its negative target moves a pin of a copy of the
+grade engine's abstract.
 
 ECO proof
 ---------
