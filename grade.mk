@@ -80,6 +80,7 @@ $(eval $(call grade_stage,$(ENGINE),route,flow/global_route.tcl,$(GRADE_ENGINE_D
 $(eval $(call grade_stage,$(ENGINE),route,flow/detailed_route.tcl,$(GRADE_ENGINE_DIR)/route/global.odb,routed.odb,))
 $(eval $(call grade_stage,$(ENGINE),final,flow/finish.tcl,$(GRADE_ENGINE_DIR)/route/routed.odb,final.odb,flow/checks.tcl flow/reports.tcl))
 
+$(GRADE_ENGINE_DIR)/place/placed.def: $(GRADE_ENGINE_DIR)/place/placed.odb
 $(GRADE_ENGINE_DIR)/scan/stitched.v: $(GRADE_ENGINE_DIR)/scan/stitched.odb
 $(GRADE_ENGINE_DIR)/final/final.def: $(GRADE_ENGINE_DIR)/final/final.odb
 
