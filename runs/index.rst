@@ -29,6 +29,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 18   citrine_pcl sign-off OPEN  +39.7     0          +19.4     0         0     3,363.5 (a)   r18_final_top_eco
 19   all         release        (17, 18)  0          (17, 18)  n/a       n/a   n/a           r19_release_1_1
 20   both 1.2GHz sign-off OPEN  +14.6     0          +12.6     0         0     3,626.9 (a)   r20_speed_grade
+21   all         release        (20)      0          (20)      n/a       n/a   n/a           r21_release_1_2
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
