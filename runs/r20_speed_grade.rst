@@ -150,16 +150,16 @@ static drop, worst rail        1.81%            1.93%
 
 Flat classes at 833.33 ps, worst endpoint of each at SS:
 
-================================ =========== =========== ===========
+================================ =========== ============ ============
 Class                            Layout 72   Density 0.51 East 2.160
-================================ =========== =========== ===========
-pair merge to column merge       +14.6 ps    -2.7 ps     n/a
-column merge to result           +27.0 ps    +13.8 ps    -135.8 (b)
-reset pin to first synchronizer  +32.5 ps    not read    n/a
-inside an engine                 +34.2 ps    not read    n/a
-header to ingress                +39.9 ps    not read    n/a
-engine to pair merge             +43.6 ps    not read    n/a
-================================ =========== =========== ===========
+================================ =========== ============ ============
+pair merge to column merge       +14.6 ps    -2.7 ps      n/a
+column merge to result           +27.0 ps    +13.8 ps     -135.8 (b)
+reset pin to first synchronizer  +32.5 ps    not read     n/a
+inside an engine                 +34.2 ps    not read     n/a
+header to ingress                +39.9 ps    not read     n/a
+engine to pair merge             +43.6 ps    not read     n/a
+================================ =========== ============ ============
 
 (b) at the sign-off, not flat. With the engines flat, ``check-clocks-top``
 fails: the result registers stand 58.3 ps after the mean at SS, over the
