@@ -151,10 +151,14 @@ proc check_register_tree {name limit} {
   puts "fanout: $name reaches $ends loads through $buffers buffers and inverters, at most $largest on a net"
 }
 
-# every chain ends on a flop of the east column, found back from its scan_out port through buffers
+# every chain ends on a flop of the east column, or east of scan_end_x (um) where the layout sets it,
+# found back from its scan_out port through buffers
 proc check_chain_ends {chains} {
   set block [ord::get_db_block]
   set east_edge [expr {[[$block getDieArea] xMax] - [dbu $::east_column]}]
+  if {[info exists ::scan_end_x]} {
+    set east_edge [dbu $::scan_end_x]
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set inst [driver_of $net]
@@ -166,10 +170,10 @@ proc check_chain_ends {chains} {
     }
     set x [[$inst getBBox] xMin]
     if {$x < $east_edge} {
-      error "scan: chain $chain ends on [$inst getName] at x [format %.1f [microns $x]], west of the east column"
+      error "scan: chain $chain ends on [$inst getName] at x [format %.1f [microns $x]], west of [format %.1f [microns $east_edge]] um"
     }
   }
-  puts "scan: $chains chains end in the east column"
+  puts "scan: $chains chains end east of [format %.1f [microns $east_edge]] um"
 }
 
 

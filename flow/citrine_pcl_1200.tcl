@@ -5,8 +5,20 @@ source flow/citrine_pcl.tcl
 # the header registers stand at the spine's west end, clear of the west column
 set pin_register_ports hdr_*
 set pin_register_x 8.0
+# The header valid's register takes its pin through one gate, with the accept enable and the reset
+# synchronizer's output from the spine's middle, the last within 520 ps of the synchronizer's clock.
+# Left to the placer it stood 440 to 470 um from its pin, 2.5 ps short of the header budget; at the
+# west end with its gate, the reset path ran 570 um and missed by 200 ps. Both stand at x = 250 um.
+set pin_register_gates 1
+set pin_register_gate_x 250.0
 # the merge banks' outputs run to the next bank along the spine
 set merge_net_registers {u_merge.g_pair*_q* u_merge.g_half*_q*}
+# The result registers leave the east column for a bank west of their pins, so that the column merges
+# reach them within a period without a late clock (below); their outputs keep the rest of the output
+# budget for the 240 um to the pins. The east column keeps the result reset synchronizer, and the scan
+# chains, whose last flops are result registers, end east of x = 850 um.
+set east_units {u_reset_sync_result.}
+set scan_end_x 850.0
 
 # clock tree and repair
 # the routed repair reads the port budgets again on extracted wires
@@ -15,12 +27,14 @@ set routed_port_reference 1
 set merge_clock_pins {u_merge.g_pair*.u_gate.u_cell/CLK u_merge.g_half*.u_gate.u_cell/CLK u_merge.g_pair*.valid_q*/CLK
   u_egress.u_result_gate.u_cell/CLK u_egress.res_valid*/CLK}
 set merge_clock_buffer BUFx24_ASAP7_75t_L
-# the result valid takes the result bank's late clock too, or it stands 40 ps ahead of the mean
-set result_gate_clock_pin {u_egress.u_result_gate.u_cell/CLK u_egress.res_valid*/CLK}
+# The result registers take no late clock. Two buffers late, at the east pins, they stood 58.3 ps after
+# the mean with the engines flat, over the 41.7 ps limit of port registers (run 20).
+set result_clock_delay_cells 0
 
 # placement of the merge banks: each bank at the output pins of the engines named, shifted by the
 # last figure in um, in rows from the spine's middle row plus the offset. The column merge of the
-# west half is placed to split its 900 um from pair 0 to the result registers between its two stages.
+# west half splits the 670 um from pair bank 0 to the result bank between its two stages, and the
+# result bank stands 190 um west of the east half's column merge, where the two halves meet.
 set bank_rows 4
 set merge_banks {
   u_merge.g_pair[0]. {0 4} -2 0
@@ -29,4 +43,5 @@ set merge_banks {
   u_merge.g_pair[3]. {3 7} -2 0
   u_merge.g_half[0]. {1 5 2 6} 3 -12
   u_merge.g_half[1]. {3 7} 3 0
+  u_egress.res_ {3 7} -2 -190
 }

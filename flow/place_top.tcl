@@ -123,9 +123,12 @@ if {[info exists pin_register_ports]} {
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $spine_y0), $spine_y1 - [dbu $row_height])}]
-    set nets [list [$bterm getNet]]
+    # through buffers and inverters, and where the layout allows it one gate of other logic, as the
+    # header valid's gate with the accept enable and the reset; a register behind such a gate, and
+    # the gate, stand at pin_register_gate_x, between the pin and the gate's other inputs
+    set nets [list [list [$bterm getNet] {}]]
     while {[llength $nets]} {
-      set net [lindex $nets 0]
+      lassign [lindex $nets 0] net gates
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -133,10 +136,16 @@ if {[info exists pin_register_ports]} {
           continue
         }
         if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst getFirstOutput] getNet]
+          lappend nets [list [[$inst getFirstOutput] getNet] $gates]
+        } elseif {[info exists pin_register_gates] && [llength $gates] < $pin_register_gates
+                  && ![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+          lappend nets [list [[$inst getFirstOutput] getNet] [concat $gates [list $inst]]]
         } elseif {[[$inst getMaster] isSequential]} {
-          $inst setLocation [dbu $pin_register_x] $y
-          $inst setPlacementStatus PLACED
+          set x [expr {[llength $gates] ? $pin_register_gate_x : $pin_register_x}]
+          foreach cell [concat $gates [list $inst]] {
+            $cell setLocation [dbu $x] $y
+            $cell setPlacementStatus PLACED
+          }
           incr moved
         }
       }
