@@ -39,7 +39,8 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
         check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
         compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative \
-        check-clocks-spare-negative compare-engines-grade compare-engines-grade-negative
+        check-clocks-spare-negative compare-engines-grade compare-engines-grade-negative \
+        flat-report flat-report-grade
 
 # the checks of each level, then those of the project as a whole
 CHECKS_LEVELS := check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
@@ -200,6 +201,18 @@ check-flat-timing:
 	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
 	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
 	  $(call CHECK_FLAT_MODES,$(CHECK_TOP_LEVEL)) --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/flat_timing
+
+# a report, not a check: the top timed flat with its engines, by path class and by each unit's clock arrival
+flat-report:
+	@python3 scripts/flat_report.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
+	  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block pcl_engine \
+	  --block-netlist $(CHECK_ENGINE_SIGNOFF)/layout/final.v --block-spef-dir $(CHECK_ENGINE_SIGNOFF)/parasitics \
+	  --sdc constraints/$(CHECK_TOP_LEVEL)/func.sdc --layout $(CHECK_TIMER) --work $(CHECK_ROOT)/flat_report
+
+flat-report-grade:
+	@$(MAKE) --no-print-directory flat-report CHECK_ROOT=build/checks/grade \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_1200 \
+	  CHECK_TOP_LEVEL=citrine_pcl_1200
 
 # a level without parasitics, and the engine at a period it cannot meet
 check-flat-timing-negative:

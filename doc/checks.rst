@@ -250,3 +250,17 @@ of the sign-off's Tcl, for each mode and corner. It fails when the sign-off's
 timing facts of that mode and corner name more than one reference register,
 or when the register is not in the netlist. Its negative target gives one
 input delay of a copy of those facts another register.
+
+Flat report
+-----------
+
+``make flat-report`` (``flat-report-grade`` on the speed grade) is a report,
+not a check, and is not part of ``make checks``. It times the top flat with
+its engines, as ``check-flat-timing`` does, and prints the worst setup slack
+at SS and hold slack at FF of each path class (an endpoint's class follows
+its unit: inside an engine, the pair and column merges, the result
+registers, the header registers, the reset synchronizers, the key builder
+and so on), and each unit's mean clock arrival at SS against the mean of all
+registers, with each engine's clock input at its first clock buffer. It
+stops with an error when the timer does not finish or a report has no
+endpoint. Run 22's class and arrival tables come from it.
