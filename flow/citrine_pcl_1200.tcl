@@ -1,6 +1,12 @@
 # citrine_pcl_1200 layout settings: release 1.1's outline, grid and bump plan, with the grade's engine
 source flow/citrine_pcl.tcl
 
+# floorplan
+# The result registers leave the east column for a bank west of their pins (below), so that the
+# column merges reach them within a period without a late clock; their outputs keep the rest of the
+# output budget for the 240 um to the pins. The east column keeps the result reset synchronizer.
+set east_units {u_reset_sync_result.}
+
 # placement
 # the header registers stand at the spine's west end, clear of the west column
 set pin_register_ports hdr_*
@@ -8,16 +14,12 @@ set pin_register_x 8.0
 # The header valid's register takes its pin through one gate, with the accept enable and the reset
 # synchronizer's output from the spine's middle, the last within 520 ps of the synchronizer's clock.
 # Left to the placer it stood 440 to 470 um from its pin, 2.5 ps short of the header budget; at the
-# west end with its gate, the reset path ran 570 um and missed by 200 ps. Both stand at x = 250 um.
+# west end with its gate, the reset path ran 570 um and missed by up to 200 ps. Both stand at x = 250 um.
 set pin_register_gates 1
 set pin_register_gate_x 250.0
 # the merge banks' outputs run to the next bank along the spine
 set merge_net_registers {u_merge.g_pair*_q* u_merge.g_half*_q*}
-# The result registers leave the east column for a bank west of their pins, so that the column merges
-# reach them within a period without a late clock (below); their outputs keep the rest of the output
-# budget for the 240 um to the pins. The east column keeps the result reset synchronizer, and the scan
-# chains, whose last flops are result registers, end east of x = 850 um.
-set east_units {u_reset_sync_result.}
+# the scan chains end on result registers in their bank (below)
 set scan_end_x 850.0
 
 # clock tree and repair
@@ -32,9 +34,9 @@ set merge_clock_buffer BUFx24_ASAP7_75t_L
 set result_clock_delay_cells 0
 
 # placement of the merge banks: each bank at the output pins of the engines named, shifted by the
-# last figure in um, in rows from the spine's middle row plus the offset. The column merge of the
-# west half splits the 670 um from pair bank 0 to the result bank between its two stages, and the
-# result bank stands 190 um west of the east half's column merge, where the two halves meet.
+# last figure in um, in rows from the spine's middle row plus the offset. The west half's column
+# merge stands 415 um from pair bank 0 and 250 um from the result bank, which stands 190 um west of
+# the east half's column merge, where the two halves meet.
 set bank_rows 4
 set merge_banks {
   u_merge.g_pair[0]. {0 4} -2 0
