@@ -19,7 +19,14 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   puts $handle "[get_full_name $inst] [format %.3f [expr {($early + $late) / 2}]]"
 }
 # each engine's clock input, at its first clock buffer
-foreach pin [get_pins -hierarchical */clkbuf_0_clk/A] {
+set inputs {}
+foreach name $::env(CHECK_BLOCK_INSTANCES) {
+  lappend inputs {*}[get_pins -quiet $name/clkbuf_0_clk/A]
+}
+if {[llength $inputs] != [llength $::env(CHECK_BLOCK_INSTANCES)]} {
+  error "report: [llength $inputs] engine clock inputs for [llength $::env(CHECK_BLOCK_INSTANCES)] engines"
+}
+foreach pin $inputs {
   with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "report: no rising clock at [get_full_name $pin]"
