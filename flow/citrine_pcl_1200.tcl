@@ -32,6 +32,10 @@ set merge_clock_buffer BUFx24_ASAP7_75t_L
 # The result registers take no late clock. Two buffers late, at the east pins, they stood 58.3 ps after
 # the mean with the engines flat, over the 41.7 ps limit of port registers (run 20).
 set result_clock_delay_cells 0
+# rebuffer137's input is reached by an M1 stub between two V1 cuts over the cell's contact, which
+# the kit's rule on contact and M1 widths (V0.M1.AUX.3) flags at the sign-off and the router's own
+# check does not (layout 85); mirrored in its row, the pin is reached from the other side.
+set route_mirror_cells {rebuffer137}
 
 # placement of the merge banks: each bank at the output pins of the engines named, shifted by the
 # last figure in um, in rows from the spine's middle row plus the offset. The west half's column
