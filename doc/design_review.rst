@@ -377,7 +377,8 @@ reviewed against its budgets and limits with the released figures. Cases G1
 to G5 came from that review. Cases G6 to G12 came from a reviewer who had
 no part in the written section and had only the requirements and the
 specification; the section was corrected for each, and the layout was not
-changed for them.
+changed for them. Cases G13 to G15 came from the layouts of run 22, which
+changed the grade top for G2 and G6.
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +410,14 @@ changed for them.
        skew of the merge-to-result path.
      - high
      - The top's tree is built again on the grade engine's views, which
-       carry its 15.4 ps later insertion, and the result valid takes the
-       result bank's late clock. Not met: the result registers stand
-       58.3 ps from the mean with the engines flat and 40.6 ps at the
-       sign-off, against the plan's 35 ps. With one late buffer in place of
-       two the layout missed setup by 5.5 ps. Listed as open.
-     - run 20 (``check-clocks-top`` on the grade, the top's port skew)
+       carry its 15.4 ps later insertion. On run 20's layout the result
+       registers stood 58.3 ps from the mean with the engines flat and
+       40.6 ps at the sign-off. Run 22 moves the result registers to a
+       bank where the column merges meet, with no late clock (G13): the
+       worst port register stands 26.6 ps from the mean flat and 7.7 ps at
+       the sign-off in the functional mode, within the 36.7 ps that the 5 ps spare leaves.
+     - run 20, run 22 (``check-clocks-top`` on the grade, the top's port
+       skew)
    * - G3
      - The column merge keeps +36 ps on layout 59 and +8.6 ps on 59a, -19.6
        and -47.0 ps at 833.33 ps, because launch and capture part early on
@@ -428,10 +431,13 @@ changed for them.
        blocks at their engines' outputs, runs their outputs on M6 and M7,
        and hangs their clock gates on one branch (pessimism removal on the
        result stage from 16.8 to 44.3 ps). Not met: a layout that differs
-       in placement density (0.51 for 0.50) moves the column merge by
-       17.3 ps and the result stage by 13.2 ps, over the 10 ps asked.
+       in placement density (0.51 for 0.50) moved the column merge by
+       17.3 ps and the result stage by 13.2 ps in run 20; with the result
+       bank of run 22 the result stage moves 7.4 ps and the column merge
+       still 14.5 ps and the engine to pair merge 20.2 ps, over the 10 ps
+       asked, from the repair's buffering of the long merge nets (G15).
        Listed as open.
-     - run 20 (flat classes of both layouts)
+     - run 20, run 22 (flat classes of both pairs of layouts)
    * - G4
      - The child-address reserve at 833.33 ps is between -2.8 and +4 ps
        above 150 ps on the released engine, and a 1.2 GHz base engine that
@@ -458,26 +464,33 @@ changed for them.
        the engines flat, over the 41.7 ps limit, so ``check-clocks-top``
        fails, and the section did not say so.
      - high
-     - The section states the failure, and ``signoff/pending`` lists it
-       with its figure and cause (G7).
-     - run 20 (``check-clocks-top`` on the grade)
+     - The section stated the failure, and ``signoff/pending`` listed it
+       with its figure and cause (G7) until run 22 removed it (G13).
+     - run 20, run 22 (``check-clocks-top`` on the grade)
    * - G7
      - The tree clocks the engines' pins 44 to 48 ps earlier than on
        release 1.1, so the engines' registers come 28 to 33 ps earlier,
        about 30 ps more than the grade engine's later insertion needs; the
        mean falls 10.1 ps and the result registers gain 17.3 ps against it.
      - medium
-     - Stated as the cause of G6. Balancing the engines' pins to keep
-       release 1.1's register arrivals is the next step; not done here.
-     - run 20 (flat clock figures)
+     - Stated as the cause of G6. The tree builder balances an engine by
+       its view's clock-tree path, which follows the latest register
+       (23.5 ps later on the grade engine). Delaying the engines' pins by
+       a delay cell or by sizing their leaf buffers (run 22, layouts 74 and
+       75) passed the port registers but moved the mean, from which the
+       header budget counts, 26 ps later while the top's registers stayed,
+       and the header class failed; not kept. With the result bank (G13)
+       the port registers pass with the engines left as the tree puts them.
+       The rest of the shift was not traced.
+     - run 20, run 22 (flat clock figures, ``make flat-report-grade``)
    * - G8
      - With the grade engine in the released top the header class loses
        37.3 ps, but the engine's later insertion can move the mean by at
        most 15.4 ps.
      - medium
      - The section now says that at most 15.4 ps comes from the mean and
-       that the rest was not traced. The grade's own top keeps +39.9 ps on
-       the class.
+       that the rest was not traced. The grade's own top kept +39.9 ps on
+       the class in run 20 and keeps +27.9 ps in run 22.
      - run 20 (flat classes)
    * - G9
      - The final revision adds 3.15 points, not 3.1, so a base engine at
@@ -513,5 +526,44 @@ changed for them.
        to column merge falls from +22.5 to +14.6 ps and is the grade top's
        thinnest class.
      - low
-     - The section gives the gains and the 7.9 ps loss by class.
-     - run 20 (flat classes)
+     - The section gives the gains and losses by class. With the result
+       bank of run 22 the class keeps +18.5 ps, and the thinnest is the
+       reset pin's 160 ps bound (+10.7 ps).
+     - run 20, run 22 (flat classes)
+   * - G13
+     - At the pins, the result registers need their clock two buffers late
+       to meet the 490 um from the west half's column merge, which breaks
+       the port-register limit; without it the path fails.
+     - high
+     - The result registers stand in a bank at x = 902 um, where the two
+       halves' column merges meet, with no late clock; the east column
+       keeps the result reset synchronizer, and the scan chains end east
+       of 850 um. The result stage keeps +56.1 ps flat and the outputs
+       +34.3 ps. The bank's placement alone did nothing while the result
+       registers belonged to the east column's region (layouts 76, 77).
+     - run 22 (layouts 76 to 79, 85 and 88, ``check-clocks-top``,
+       ``check-flat-timing``)
+   * - G14
+     - The header registers' anchoring follows buffers only, so the header
+       valid, which takes its pin through a gate with the accept enable and
+       the reset synchronizer's output, was left 440 to 470 um from its pin
+       and missed the header budget by 2.5 ps.
+     - medium
+     - The anchoring follows one gate too, and places a register behind a
+       gate, with the gate, at x = 250 um, between the pin and the
+       synchronizer 575 um away under its 520 ps bound. At the west end the
+       reset path missed by 174 and 200 ps. At 250 um it passes on layouts
+       85 and 87 and missed by 154 ps on layout 86, so the position holds
+       little margin; stated.
+     - run 22 (layouts 78, 80 to 87)
+   * - G15
+     - The same endpoint moves by 40 ps between layouts that differ in a
+       neutral setting, with the same clock, because the repair buffers the
+       long merge nets differently; and where one path fails by far, the
+       repair stops and leaves strings of ``BUFx2`` repeaters on other long
+       nets, so one miss brings many.
+     - medium
+     - Stated; not fixed. Fixed repeaters on the merge nets were not
+       tried. Each layout of the grade is judged on its own sign-off and
+       flat timing.
+     - run 22 (layouts 85 and 87; layouts 80 to 84 and 86)

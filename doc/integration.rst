@@ -208,12 +208,13 @@ Item                           Release 1.1 base         1.2 GHz grade
 test ports, 40% of the period  355.552 ps               333.332 ps
 result valid after the second  868.88 ps                813.33 ps
 synchronizer
-mean clock arrival, SS         639.1 ps                 629.0 ps
-``clk`` to the engines' pins   409.1 to 419.4 ps        365.3 to 371.3 ps
-port registers from the mean   28.3 ps (sign-off)       40.6 ps (sign-off)
+mean clock arrival, SS, flat   643.0 ps                 681.2 ps
+engines' clock inputs, flat    411.7 to 418.6 ps        423.5 to 437.5 ps
+port registers from the mean   28.3 ps (sign-off)       7.7 ps (sign-off, func)
 engine insertion               249.0 ps                 264.4 ps
 SRAM analysis power            3.0 and 5.0 mW           3.2 and 5.34 mW
 engine power (TT, workload)    137.7 mW                 146.9 mW
+block power (TT, workload)     1,122.6 mW               1,202.3 mW
 static drop, top worst rail    1.81%                    1.93%
 static drop, engine            0.346%                   0.334%
 ============================== ======================== ========================
@@ -222,12 +223,20 @@ The header input delay (400 ps) and the result output delay (355 ps) are
 the same absolute budgets, so the chip's paths to the block's ports keep
 their timing and only the internal margin shrinks. The grade's SDC
 differs from the base's only in the rows above; its shift constraints are
-the base's. The grade's result registers stand 58.3 ps after the mean
-clock arrival with the engines flat, over the project's 41.7 ps limit,
-while the top's own sign-off measures 40.6 ps; a chip that times the
-block's result ports against the mean arrival should take the later
-figure. The engine's timing views carry its later insertion, and the
-grade's top tree is balanced to them.
+the base's. The flat figures are the top timed with its engines flat
+(``make flat-report-grade``, run 22), each engine's clock input taken at
+its first clock buffer. The grade's tree is 38 ps later than release 1.1's
+on the mean, which the port budgets count from, so the chip's clock
+source sees a later block. Its worst port register stands 26.6 ps from the
+mean with the engines flat (the header valid) and the result registers
+at most 24.7 ps, within the 41.7 ps limit with 5 ps to spare (layout 88).
+
+The grade's result registers stand in a bank 240 um west of their pins,
+not in the east column, and its scan chains end on them, so the paths from
+the result registers to ``res_*`` and from the chains' last flops to
+``scan_out`` run 240 um inside the block (+34.3 ps and +77.8 ps flat at
+SS against the output budgets). The engine's timing views carry its later
+insertion, and the grade's top tree is balanced to them.
 
 Changes since release 1.0
 -------------------------
@@ -262,10 +271,8 @@ Open items
   unchanged. At the sign-off's release bars, where nothing may stay open,
   both tops fail on that item alone (run 19); both engines pass them.
 - The speed grade's top shows the same ``drc`` markers inside its engines
-  and stays open on that item alone; its result registers miss the
-  project's flat port-register limit and 5 ps spare (58.3 ps against
-  41.7 ps), and its merge paths move by 13 to 17 ps between layouts that
-  differ only in placement density (run 20).
+  and stays open on that item alone, and its merge paths move by 14.5 to
+  20.2 ps between layouts that differ only in placement density (run 22).
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
   clock tree, budgets), and run 18 gives its own timing and drop.

@@ -119,7 +119,8 @@ top has 16 chains, balanced within 5%. Chain *k* (column *c* = *k* / 4,
 the top's own flops, then engine *c* chains 2\ *j* and 2\ *j* + 1, then engine
 *c* + 4 chains 2\ *j* and 2\ *j* + 1, then a second share of the top's flops,
 and ends at ``scan_out[k]`` on the east edge. Each chain ends on a flop of the
-east column, so that the path to ``scan_out`` is short in every mode.
+east column, so that the path to ``scan_out`` is short in every mode. The
+speed grade's chains end on its result bank instead (Speed grade).
 
 Clock
 -----
@@ -549,24 +550,29 @@ Budget at 833.33 ps
 The table gives each path class's slack on the released layouts (layouts
 59 and the base engine of run 07) timed flat at 833.33 ps with both levels'
 sign-off parasitics, then the same with the grade's engine in the released
-top, and on the grade's own layouts (run 20). Each class is its worst
-endpoint at SS.
+top (run 20), and on the grade's own top, layout 88 of run 22 (``make
+flat-report-grade``). Each class is its worst endpoint at SS.
 
 ================================ ============= ============== =============
 Path class                       Released      Grade engine   Grade
 ================================ ============= ============== =============
 inside an engine (leaf compare)  -25.0 ps      +34.2 ps       +34.2 ps
-engine to pair merge             -4.8 ps       +29.8 ps       +43.6 ps
-pair merge to column merge       +22.5 ps      +22.5 ps       +14.6 ps
-column merge to result           +1.6 ps       +1.6 ps        +27.0 ps
-header to ingress                +11.8 ps      -25.5 ps       +39.9 ps
-key builder                      +42.1 ps      +42.1 ps       +46.0 ps
-reset pin to first synchronizer  +31.2 ps      +31.2 ps       +32.5 ps
-second synchronizer to result    n/a           n/a            +582.6 ps
-test outputs (40%)               n/a           n/a            +58.2 ps
+engine to pair merge             -4.8 ps       +29.8 ps       +45.9 ps
+pair merge to column merge       +22.5 ps      +22.5 ps       +18.5 ps
+column merge to result           +1.6 ps       +1.6 ps        +56.1 ps
+header to ingress                +11.8 ps      -25.5 ps       +27.9 ps
+key builder                      +42.1 ps      +42.1 ps       +20.2 ps
+reset pin to first synchronizer  +31.2 ps      +31.2 ps       +10.7 ps
+result outputs (355 ps)          n/a           n/a            +34.3 ps
+second synchronizer to result    n/a           n/a            +366.6 ps
+test outputs (40%)               n/a           n/a            +77.8 ps
 ================================ ============= ============== =============
 
-The last two rows are from the grade top's own sign-off. The reset keeps its
+The last three rows are flat too; on run 20's layout, with the result
+registers at their pins, the second synchronizer kept +582.6 ps and the
+test outputs +58.2 ps at the sign-off. The thinnest class on layout 88 is
+the reset pin to the first synchronizer, which keeps +10.7 ps of its
+160 ps bound, so flat setup meets the 10 ps asked by 0.6 ps. The reset keeps its
 split of the 700 ps by which ``rst_n`` falls before the first edge of a
 reset: 160 ps from the pin to the first synchronizer and 520 ps from its
 output to the ingress valid. The result valid's bound from the second
@@ -578,13 +584,17 @@ The gains come from these changes, each given below: the engine is
 synthesized and repaired for the new period (the leaf compare and the
 engine's outputs); the header registers stand at the spine's west end
 (header to ingress); the merge banks stand at fixed places and their
-clock gates share one branch of the tree (engine to pair merge, +13.8 ps,
-and column merge to result, +25.4 ps); and the routed repair reads the port
-budgets on extracted wires (header to ingress). The merge changes cost the
-pair-to-column class 7.9 ps, and it is the grade top's thinnest. With the
-grade's engine in the released top the header class loses 37.3 ps. The
-engine's later insertion moves the mean arrival that the header budget
-counts from by at most 15.4 ps, and the rest of the loss was not traced.
+clock gates share one branch of the tree (engine to pair merge); the
+result registers stand in a bank where the column merges meet (column
+merge to result, +54.5 ps, with no late clock); and the routed repair
+reads the port budgets on extracted wires (header to ingress). The
+pair-to-column class loses 4.0 ps. The key builder's clock-gate enables,
+which the header data registers reach over 350 um from the spine's west
+end, and the reset pin's 160 ps bound lose 22 and 20 ps; both move by as
+much between layouts (run 22). With the grade's engine in the released top
+the header class loses 37.3 ps. The engine's later insertion moves the
+mean arrival that the header budget counts from by at most 15.4 ps, and
+the rest of the loss was not traced.
 
 The child-address step keeps its 150 ps reserve: the address pins are held
 to 683.33 ps, so the reserve is the slack against that bound plus 150 ps.
@@ -659,10 +669,11 @@ Top
 
 ``citrine_pcl_1200`` is laid out in release 1.1's outline, grid and bump
 plan, with the top's pins, pin order and outline held to the base top's by
-``[frozen]``, and the grade engine's abstract and timing views. The base
-top's scripts are used as they are. The grade's layout settings add five
-things, which the base top does not have, each for a cause found on the
-grade's earlier layouts (run 20):
+``[frozen]``, and the grade engine's abstract and timing views. It is
+built by the base top's scripts, which take the grade's steps only where
+its layout settings name them, so that the base top rebuilds byte for
+byte. The grade's settings add the following, each for a cause found on
+the grade's earlier layouts (runs 20 and 22):
 
 - The header registers stand at the spine's west end, at their pins'
   height where the spine allows. The tag line had drawn the 16 tag
@@ -670,14 +681,33 @@ grade's earlier layouts (run 20):
   which has 433 ps after its 400 ps budget, spent 440 ps on repeaters. At
   the clock tree stage this took the top's worst setup from -76.7 ps to
   +28.2 ps.
+- The header valid's register, which takes its pin through one gate with
+  the accept enable and the reset synchronizer's output, stands with that
+  gate at x = 250 um. Left to the placer it stood 440 to 470 um from its
+  pin, 2.5 ps short of the header budget (run 22, layout 78); at the west
+  end with its gate it missed the 520 ps bound from the reset synchronizer
+  at x = 575 um by 174 and 200 ps (layouts 82 and 84). At 250 um it passes
+  on layouts 85, 87 and 88 but missed that bound by 154 ps on layout 86, whose
+  west column merge stood 28 um further west, so the position holds
+  little margin.
 - Each merge bank's registers and clock gate stand in a block of four rows
   at the output pins of its engines, fixed while the logic around them is
   placed. The placer had spread each bank over up to 280 um of the spine,
   with part of pair bank 0 next to the column merge and 250 um from its
   engines. The pair banks stand at their engine columns' outputs, the east
   half's column merge beside pair bank 3, and the west half's column merge
-  at x = 652 um, which splits the 900 um from pair bank 0 to the result
-  registers between the column merge and the result stage.
+  at x = 652 um.
+- The result registers stand in such a bank at x = 902 um, where the two
+  halves' column merges meet, and not in the east column at their pins.
+  At the pins they needed their clock two buffers late to meet the
+  490 um from the west half's column merge, which put them 58.3 ps after
+  the mean with the engines flat, over the port registers' limit (run 20).
+  In the bank they take the merge branch's clock with no delay, and their
+  outputs keep the rest of the output budget for the 240 um to their pins.
+  The east column keeps the result reset synchronizer. The scan chains end
+  on result registers in the bank (all 16 on layout 88), not in the east
+  column, and the flow's check holds each chain's last flop east of
+  x = 850 um; their paths to ``scan_out`` run 240 um.
 - The merge banks' outputs run on M6 and M7, so that their delay does not
   follow the detours at the key builder's cluster.
 - The clock gates of the pair, column and result banks, the pair valid
@@ -685,12 +715,21 @@ grade's earlier layouts (run 20):
   balances as a sink with the time behind it. Launch and capture of the
   merge paths then share the tree down to that buffer, about 370 ps of
   the 690 ps to the registers: the column-to-result path's pessimism removal grew from
-  16.8 ps on layout 59 to 44.3 ps.
+  16.8 ps on layout 59 to 44.3 ps (run 20).
 - The routed repair reads the port budgets again on extracted wires before
   it repairs. Read on unextracted wires, the mean-arrival register was one
   whose extracted arrival is 15 ps from the mean, so the repair padded the
   header inputs for hold against a reference 12 ps earlier than the
   sign-off's at FF, and they missed setup by 12.4 ps at the sign-off.
+- After the routed repair, one repeater of the scan enable's tree
+  (``rebuffer137``) is mirrored in its row and its two nets are routed
+  again. The router had reached the repeater's input by an M1 stub between
+  two V1 cuts over the cell's contact, which the sign-off's ``drc`` flagged
+  under the kit's rule on contact and M1 widths (V0.M1.AUX.3, one marker on
+  layout 85) and the router's own check did not. Mirrored, the pin is
+  reached from its other side, and layout 88 keeps only the markers of the
+  'tool:' item. The step is named by cell, so a layout that changes the
+  repair's cells must be checked again by the sign-off's ``drc``.
 
 The check that stops global routing at an overflow of a gcell's whole
 capacity counted a fraction of a track: it now takes the whole capacity as
@@ -698,43 +737,60 @@ the least whole number of tracks that the reserve rounds down to the
 reported capacity.
 
 The margin of the merge classes still moves with the layout. Rebuilt with
-a placement density of 0.51 in place of 0.50, the grade's top has the
-column merge at -2.7 ps and the result stage at +13.8 ps flat, against
-+14.6 and +27.0 ps (run 20). Rebuilt with the east column at 2.160 um, the
-width that moved them on release 1.1, the result stage ends at -135.8 ps at
-the sign-off. The fixes above removed the bank spread and most of the
-unshared clock path, but not the dependence of these long paths on the
-placement of the logic between the banks.
+a placement density of 0.51 in place of 0.50 (run 22, layouts 85 and 87),
+the column merge to result moves by 7.4 ps, but the pair merge to column
+merge moves by 14.5 ps (+18.5 to +33.0 ps flat), over the 10 ps asked, and
+the density-0.51 twin misses flat hold at FF by 11.4 ps on a header input.
+On the worst pair-to-column endpoint the two layouts' clock terms agree
+within 2 ps after pessimism removal, and the data path from pair bank 0
+differs by 40 ps through the same six repeaters and the same logic, sized
+and placed apart. The banks and their clock branch are fixed; the repair's
+buffering of the long nets between them is not. Where one path fails by
+far, the repair stops on it and leaves strings of ``BUFx2`` repeaters
+20 to 30 um apart on other long nets, so that a layout that misses on one
+path misses on many (layouts 80 to 84 and 86).
 
 Clock plan at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of the grade's routed top (run 20), timed flat with
-both levels' own parasitics.
+The figures are those of the grade's routed top (run 22, layout 88), timed
+flat with both levels' own parasitics (``make flat-report-grade`` and
+``check-clocks-top``), each register's arrival midway between early and
+late.
 
 =============================================== ============== ==============
 Figure                                          SS             FF
 =============================================== ============== ==============
-mean arrival over all registers                 629.0 ps       389.5 ps
-register arrivals, all levels                   611.4 to 687.3 372.0 to 427.2
-``clk`` to each engine's clock pin              365.3 to 371.3 not measured
-port registers against the mean, worst          58.3 (result)  35.2 (result)
-port-register spread at the top's sign-off      40.6 ps        24.2 ps
+mean arrival over all registers                 681.2 ps       425.4 ps
+register arrivals, all levels                   656.2 to 719.5 404.7 to 460.7
+each engine's clock input (first clock buffer)  423.5 to 437.5 not measured
+engines' registers, mean of each engine         667.0 to 683.5 not measured
+port registers against the mean, worst          26.6 (header)  23.3 (header)
+port registers at the top's sign-off, func      7.0 ps         7.7 ps
 =============================================== ============== ==============
 
-The tree delivers the clock to the engines' pins 44 to 48 ps earlier than
-on release 1.1, which puts the engines' registers 28 to 33 ps earlier
-(629.7 to 635.7 ps against 658.1 to 668.4 ps), about 30 ps more than the
-grade engine's 15.4 ps later insertion needs. The mean falls by 10.1 ps
-while the result registers move 7.2 ps later. The result
-registers keep the two buffers after the tree that release 1.1 gives them,
-and the result valid takes them too. Their limit is 5% of the period,
-41.7 ps, and the plan is 35 ps or less from the mean. The grade's top does
-not meet the plan: the sign-off's spread is 40.6 ps, inside the limit by
-1.1 ps, and with the engines flat the result registers stand 58.3 ps after
-the mean, over it, so ``check-clocks-top`` fails on the grade. With one
-buffer the layout missed setup by 5.5 ps at the sign-off, on the column
-merge, and flat timing by 7.0 ps (run 20). Balancing the engines' pins to
-keep release 1.1's register arrivals would take back most of the 17.3 ps
-that the result registers gained against the mean. The failing check and
-the merge classes' spread are listed in ``signoff/pending``.
+The tree builder balances each engine by the clock-tree path of its timing
+view, which follows the engine's latest register and is 23.5 ps later on
+the grade engine than on the base engine, while the mean insertion is
+15.4 ps later. The engines' registers, 86% of all, therefore come earlier
+than the top's, and the mean lies with them: the top's registers stand
+3 to 27 ps after it. The result registers stand in their bank on the merge
+branch with no late clock, 23.0 to 24.7 ps after the mean, and the worst
+port register is the header valid, 26.6 ps after it. Both are within 36.7 ps,
+the limit of 5% of the period (41.7 ps) less the 5 ps spare, at every
+corner. The top's own sign-off, with the engines as timing views, puts
+the worst port register 7.0 to 7.7 ps from the mean in the functional mode
+at SS, TT and FF (its ``port_skew`` figure, 19.1 ps, is the shift mode's, against 500 ps).
+
+On run 20's layout the result registers took their clock two buffers late
+at the pins and stood 58.3 ps after the mean. Delaying the engines' clock
+pins instead (run 22, layouts 74 and 75) brought them within the limit,
+but moved the mean, from which the header budget counts, 26 ps later while
+the top's registers stayed, and the header class failed.
+
+The tree is 52 ps later at SS than on run 20's layout (mean 681.2 ps
+against 629.0 ps): under the merge branch's buffer the tree builder made
+68 buffers where it made 15 before, and balanced the rest to it. Engines 2
+and 6 take their clock 13 ps before the other six. Neither cause was
+traced. The merge classes' spread between layouts is listed in
+``signoff/pending``.

@@ -30,13 +30,15 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 19   all         release        (17, 18)  0          (17, 18)  n/a       n/a   n/a           r19_release_1_1
 20   both 1.2GHz sign-off OPEN  +14.6     0          +12.6     0         0     3,626.9 (a)   r20_speed_grade
 21   all         release        (20)      0          (20)      n/a       n/a   n/a           r21_release_1_2
+22   top 1.2GHz  sign-off OPEN  +14.1     0          +11.3     0         0     3,675.2 (a)   r22_grade_port_registers
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
 capacity that global routing keeps in reserve; none is over the full
 capacity. Run 20 is the 1.2 GHz speed grade's top (layout 72); its engine
 passes its own sign-off with +37.9 ps and +10.8 ps, and its overflow counts
-edges over the whole capacity as the check now counts it. Area of run 01 is the standard-cell area after synthesis, and (a)
+edges over the whole capacity as the check now counts it. Run 22 is the
+grade's top with its result bank (layout 88), on run 20's engine. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
@@ -52,4 +54,4 @@ Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 ``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11),
 ``final_top.png`` and ``final_top_eco_cells.png`` (run 15),
 ``top_compact.png`` and ``top_compact_congestion.png`` (run 17),
-``top_grade.png`` (run 20).
+``top_grade.png`` (run 22, layout 88).

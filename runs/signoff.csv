@@ -16,19 +16,19 @@ citrine_pcl,timed_endpoints,15679
 citrine_pcl,wire_length_um,419823
 citrine_pcl_1200,bench_latency_cycles,24
 citrine_pcl_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_1200,cell_area_um2,3626.86
+citrine_pcl_1200,cell_area_um2,3675.15
 citrine_pcl_1200,core_area_um2,222035
 citrine_pcl_1200,die_area_um2,222035
 citrine_pcl_1200,excepted_endpoints,18
 citrine_pcl_1200,exceptions,9
-citrine_pcl_1200,hold_slack_ns,0.012604
+citrine_pcl_1200,hold_slack_ns,0.011313
 citrine_pcl_1200,max_delays_ns,2.19333
 citrine_pcl_1200,period_ns,0.83333
-citrine_pcl_1200,power_mw,1201.56
-citrine_pcl_1200,setup_slack_ns,0.014574
+citrine_pcl_1200,power_mw,1202.32
+citrine_pcl_1200,setup_slack_ns,0.01405
 citrine_pcl_1200,synth_cells,8948
 citrine_pcl_1200,timed_endpoints,15679
-citrine_pcl_1200,wire_length_um,496079
+citrine_pcl_1200,wire_length_um,528944
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
 citrine_pcl_final,cell_area_um2,3363.49
