@@ -31,6 +31,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 20   both 1.2GHz sign-off OPEN  +14.6     0          +12.6     0         0     3,626.9 (a)   r20_speed_grade
 21   all         release        (20)      0          (20)      n/a       n/a   n/a           r21_release_1_2
 22   top 1.2GHz  sign-off OPEN  +14.1     0          +11.3     0         0     3,675.2 (a)   r22_grade_port_registers
+23   all         release        (22)      0          (22)      n/a       n/a   n/a           r23_release_1_2_1
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
