@@ -54,6 +54,14 @@ proc open_corners {db} {
   source $::kit/setRC.tcl
 }
 
+# the placer's seed where the layout sets one (place_seed), else its own
+proc place_seed {} {
+  if {[info exists ::place_seed]} {
+    return [list -random_seed $::place_seed]
+  }
+  return {}
+}
+
 proc close_stage {db} {
   write_db $db
 }

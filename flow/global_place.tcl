@@ -4,5 +4,5 @@ bar_cells
 routing_setup
 
 # a first spread by wire length alone, which the scan chains are stitched by
-global_placement -density $place_density
+global_placement -density $place_density {*}[place_seed]
 close_stage $::env(OUT_DB)

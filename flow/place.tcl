@@ -4,7 +4,7 @@ bar_cells
 routing_setup
 
 # spread again by timing, now that the chains are in
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}[place_seed]
 estimate_parasitics -placement
 
 # blockages that only steer the spread go before legalization, which would take them as hard, and

@@ -6,6 +6,134 @@ bar_cells
 routing_setup
 set_wire_rc -signal -layer $signal_estimate_layer
 
+# a block of cells in rows from the spine's middle row plus row_offset, centred on x (dbu), at most
+# bank_rows rows, clear of the boxes in the list that taken names, which it extends; FIRM until the
+# logic is placed around it
+proc place_block {cells x row_offset taken_name} {
+  upvar 1 $taken_name taken
+  set block [ord::get_db_block]
+  set spine_middle [expr {[[$block getDieArea] yMax] / 2}]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set rows [$block getRows]
+  set best inf
+  foreach row $rows {
+    set gap [expr {abs([[$row getBBox] yMin] - $spine_middle)}]
+    if {$gap < $best} {
+      set best $gap
+      set middle $row
+    }
+  }
+  set row_list [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+  set start [expr {[lsearch $row_list $middle] + $row_offset}]
+  set site [[$middle getSite] getWidth]
+  set per_row [expr {int(ceil(double($width) / $::bank_rows / $site)) * $site}]
+  set x0 [expr {($x - $per_row / 2) / $site * $site}]
+  set row [lindex $row_list $start]
+  set x $x0
+  foreach inst $cells {
+    set cell_width [[$inst getMaster] getWidth]
+    while 1 {
+      if {$x + $cell_width > $x0 + $per_row + [dbu 2.0]} {
+        incr start
+        set row [lindex $row_list $start]
+        set x $x0
+      }
+      set y [[$row getBBox] yMin]
+      set clash 0
+      foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x + $cell_width > $bx0 && $y < $by1 && $y + [[$inst getMaster] getHeight] > $by0} {
+          set x [expr {($bx1 + $site - 1) / $site * $site}]
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        break
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x $y [expr {$x + $cell_width}] [expr {$y + [[$inst getMaster] getHeight]}]]
+    incr x $cell_width
+  }
+  return [expr {$x0 + $per_row / 2}]
+}
+
+# Where the layout names them, the long merge nets get repeaters at fixed places: each register
+# of a bank reaches its loads in the next merge (every load but the scan chain's) through a chain
+# of merge_repeater_cell, the first beside the bank, the last at the bank named after it, and the
+# others evenly between, at most merge_repeater_spacing um apart. Each stage's repeaters stand
+# locked in a block of rows, and the nets between them are dont_touch, so that the repair neither
+# adds nor takes out repeaters there. With merge_repeater_sizes fixed the repeaters are dont_touch
+# too; else the repair sizes them. merge_repeater_placed 1 puts them in after the timing-driven
+# placement, which the legalizer then clears of other cells; 0, before it, so that it places the
+# logic around them. Left to the repair, the chain from pair bank 0 took the same six repeaters
+# on layouts 85 and 87 (placement densities of 0.50 and 0.51), sized and placed apart, and its
+# delay differed by 40 ps (run 22); the trials of run 24 with these chains are recorded there.
+proc merge_repeater_chains {bank_x taken_name} {
+  upvar 1 $taken_name taken
+  set block [ord::get_db_block]
+  set spine_middle [expr {[[$block getDieArea] yMax] / 2}]
+  foreach {prefix target row_offset} $::merge_repeaters {
+    set x_from [dict get $bank_x $prefix]
+    set x_to [dict get $bank_x $target]
+    set stages [expr {int(ceil(double(abs($x_to - $x_from)) / [dbu $::merge_repeater_spacing]))}]
+    set name [string map {[ \\[ ] \\]} $prefix]
+    set chains {}
+    foreach inst [lsort -command compare_names [$block getInsts]] {
+      if {[string first $name [$inst getName]] != 0 || ![[$inst getMaster] isSequential]
+          || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal] && !([[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "SI")} {
+          lappend loads [get_pins [$iterm getName]]
+        }
+      }
+      if {![llength $loads]} {
+        error "top: [$inst getName] has no merge load"
+      }
+      # from the last stage back to the first, each new repeater driving the one after it
+      set chain {}
+      for {set stage $stages} {$stage >= 0} {incr stage -1} {
+        set x [expr {$x_from + ($x_to - $x_from) * $stage / $stages}]
+        set buffer [insert_buffer -buffer_cell $::merge_repeater_cell -load_pins $loads \
+          -location [list [microns $x] [microns $spine_middle]] -buffer_name merge_repeater -net_name merge_repeat]
+        set repeater [$block findInst [get_full_name $buffer]]
+        set chain [linsert $chain 0 $repeater]
+        set loads [list [get_pins [$repeater getName]/A]]
+      }
+      lappend chains $chain
+    }
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+      set cells {}
+      foreach chain $chains {
+        set repeater [lindex $chain $stage]
+        lappend cells $repeater
+        if {$::merge_repeater_sizes eq "fixed"} {
+          $repeater setDoNotTouch 1
+        }
+        if {$stage < $stages} {
+          [[$repeater getFirstOutput] getNet] setDoNotTouch 1
+        }
+      }
+      set x [expr {$x_from + ($x_to - $x_from) * $stage / $stages}]
+      place_block $cells $x $row_offset taken
+      foreach repeater $cells {
+        $repeater setPlacementStatus LOCKED
+      }
+    }
+    puts "top: [llength $chains] nets of $prefix to $target through [expr {$stages + 1}] repeaters at fixed places\
+      [format %.1f [expr {[microns [expr {abs($x_to - $x_from)}]] / $stages}]] um apart"
+  }
+}
+
 # Where the layout names them, each merge bank's registers and clock gate stand in a block of rows
 # at its engines' output pins (with a shift in um), fixed while the logic is placed around them, so
 # that the merge wires follow from the floorplan rather than from where the placer leaves each register.
@@ -22,6 +150,7 @@ if {[info exists merge_banks]} {
       }
     }
   }
+  set bank_x {}
   foreach {prefix engines row_offset shift} $merge_banks {
     set sum 0
     set count 0
@@ -42,64 +171,23 @@ if {[info exists merge_banks]} {
       }
     }
     set cells [lsort -command compare_names $cells]
-    set width 0
-    foreach inst $cells {
-      incr width [[$inst getMaster] getWidth]
-    }
-    set rows [$block getRows]
-    set row_index 0
-    set best inf
-    foreach row $rows {
-      set gap [expr {abs([[$row getBBox] yMin] - $spine_middle)}]
-      if {$gap < $best} {
-        set best $gap
-        set middle $row
-      }
-    }
-    set row_list [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
-    set start [expr {[lsearch $row_list $middle] + $row_offset}]
-    set site [[$middle getSite] getWidth]
-    set per_row [expr {int(ceil(double($width) / $bank_rows / $site)) * $site}]
-    set x0 [expr {($sum / $count + [dbu $shift] - $per_row / 2) / $site * $site}]
-    set row [lindex $row_list $start]
-    set x $x0
-    foreach inst $cells {
-      set cell_width [[$inst getMaster] getWidth]
-      while 1 {
-        if {$x + $cell_width > $x0 + $per_row + [dbu 2.0]} {
-          incr start
-          set row [lindex $row_list $start]
-          set x $x0
-        }
-        set y [[$row getBBox] yMin]
-        set clash 0
-        foreach box $taken {
-          lassign $box bx0 by0 bx1 by1
-          if {$x < $bx1 && $x + $cell_width > $bx0 && $y < $by1 && $y + [[$inst getMaster] getHeight] > $by0} {
-            set x [expr {($bx1 + $site - 1) / $site * $site}]
-            set clash 1
-            break
-          }
-        }
-        if {!$clash} {
-          break
-        }
-      }
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend taken [list $x $y [expr {$x + $cell_width}] [expr {$y + [[$inst getMaster] getHeight]}]]
-      lappend banks $inst
-      incr x $cell_width
-    }
-    puts "top: [llength $cells] cells of $prefix placed at [format %.1f [microns [expr {$x0 + $per_row / 2}]]] um"
+    set centre [place_block $cells [expr {$sum / $count + [dbu $shift]}] $row_offset taken]
+    dict set bank_x $prefix $centre
+    lappend banks {*}$cells
+    puts "top: [llength $cells] cells of $prefix placed at [format %.1f [microns $centre]] um"
+  }
+  if {[info exists merge_repeaters] && !$merge_repeater_placed} {
+    merge_repeater_chains $bank_x taken
   }
 }
 
 # spread again by timing, now that the chains are in
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}[place_seed]
 foreach inst $banks {
   $inst setPlacementStatus PLACED
+}
+if {[info exists merge_repeaters] && $merge_repeater_placed} {
+  merge_repeater_chains $bank_x taken
 }
 
 # Where the layout names the ports, each one's first register stands at the spine's west end, at
