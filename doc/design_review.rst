@@ -436,8 +436,12 @@ changed the grade top for G2 and G6.
        bank of run 22 the result stage moves 7.4 ps and the column merge
        still 14.5 ps and the engine to pair merge 20.2 ps, over the 10 ps
        asked, from the repair's buffering of the long merge nets (G15).
-       Listed as open.
-     - run 20, run 22 (flat classes of both pairs of layouts)
+       With the placer's seed 2 for 1 (run 24, layouts 88 and 101) the
+       engine to pair merge moves 8.9 ps and the pair merge to column
+       merge 2.7 ps, but the result stage 20.7 ps, for the same cause on
+       the net from column merge 1. Listed as open after three approaches
+       (runs 20, 22, 24).
+     - run 20, run 22, run 24 (flat classes of the three pairs of layouts)
    * - G4
      - The child-address reserve at 833.33 ps is between -2.8 and +4 ps
        above 150 ps on the released engine, and a 1.2 GHz base engine that
@@ -563,7 +567,11 @@ changed the grade top for G2 and G6.
        repair stops and leaves strings of ``BUFx2`` repeaters on other long
        nets, so one miss brings many.
      - medium
-     - Stated; not fixed. Fixed repeaters on the merge nets were not
-       tried. Each layout of the grade is judged on its own sign-off and
+     - Stated; not fixed. Repeaters at fixed places on the long merge
+       nets (run 24) were about as fast as the repair's, but left the
+       global-route repair an end it could not mend, and it then missed
+       by 117 to 253 ps elsewhere on eleven layouts of twelve; none was
+       kept. Each layout of the grade is judged on its own sign-off and
        flat timing.
-     - run 22 (layouts 85 and 87; layouts 80 to 84 and 86)
+     - run 22 (layouts 85 and 87; layouts 80 to 84 and 86), run 24
+       (layouts 89 to 101)

@@ -271,8 +271,9 @@ Open items
   unchanged. At the sign-off's release bars, where nothing may stay open,
   both tops fail on that item alone (run 19); both engines pass them.
 - The speed grade's top shows the same ``drc`` markers inside its engines
-  and stays open on that item alone, and its merge paths move by 14.5 to
-  20.2 ps between layouts that differ only in placement density (run 22).
+  and stays open on that item alone, and its merge paths move by up to
+  20.7 ps between layouts that differ only in placement density or the
+  placer's seed (runs 22 and 24).
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
   clock tree, budgets), and run 18 gives its own timing and drop.

@@ -750,6 +750,20 @@ far, the repair stops on it and leaves strings of ``BUFx2`` repeaters
 20 to 30 um apart on other long nets, so that a layout that misses on one
 path misses on many (layouts 80 to 84 and 86).
 
+Run 24 built layout 88 again with the placer's seed 2 in place of 1
+(layout 101, sign-off timing +16.7 ps setup and +13.6 ps hold). Timed
+flat, the engine to pair merge moves by 8.9 ps and the pair merge to
+column merge by 2.7 ps, but the column merge to result by 20.7 ps (+56.1
+to +35.4 ps): the two banks' clock arrivals agree within 3 ps, and the
+repair's repeaters on the 190 um net from column merge 1 take 202 ps on
+one layout and 255 ps on the other. Repeaters at fixed places on the long
+merge nets (layouts 89 to 100), about as fast as the repair's own, left the
+global-route repair a merge path it could not mend; it then missed by 117
+to 253 ps on the header, key builder and broadcast paths on eleven
+layouts of twelve, so none was kept. The classes' spread stays listed,
+after the shared clock branch with the merge runs on M6 and M7 (run 20),
+the fixed banks and result bank (run 22) and the fixed repeaters (run 24).
+
 Clock plan at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -32,6 +32,7 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 21   all         release        (20)      0          (20)      n/a       n/a   n/a           r21_release_1_2
 22   top 1.2GHz  sign-off OPEN  +14.1     0          +11.3     0         0     3,675.2 (a)   r22_grade_port_registers
 23   all         release        (22)      0          (22)      n/a       n/a   n/a           r23_release_1_2_1
+24   top 1.2GHz  trials         +16.7     0          +13.6     0         n/a   n/a           r24_merge_repeaters
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -39,7 +40,11 @@ capacity that global routing keeps in reserve; none is over the full
 capacity. Run 20 is the 1.2 GHz speed grade's top (layout 72); its engine
 passes its own sign-off with +37.9 ps and +10.8 ps, and its overflow counts
 edges over the whole capacity as the check now counts it. Run 22 is the
-grade's top with its result bank (layout 88), on run 20's engine. Area of run 01 is the standard-cell area after synthesis, and (a)
+grade's top with its result bank (layout 88), on run 20's engine. Run 24 is
+a trial of the grade's top, layout 88 with the placer's other seed
+(layout 101), with the sign-off's timing group alone; its other trials
+stopped at global route or, two of them, at routing, and no layout
+changed. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
