@@ -167,6 +167,52 @@ the project's tree rebuilt all six layouts byte for byte (the routed DEFs'
 digests of run 23), in 11.7 minutes for the base levels and the grade and
 3.7 minutes for the final revision.
 
+Clean build and sign-off of 03ae4bd
+-----------------------------------
+
+A clean clone of commit 03ae4bd, with an empty HOME and an empty build
+folder, ran ``make -k signoff`` from 07:10 to 10:32, 202 minutes (layout
+at 8 threads, sign-off at 8 jobs), beside the trials' last runs, the
+grade's release bars and a CI run, which slowed it (release 1.2's took 129
+minutes). It rebuilt all six layouts from RTL to GDS, byte for byte those
+of run 23, and signed each level off:
+
+============================= ===============================================
+Step                          Result
+============================= ===============================================
+``pcl_engine``                SIGNOFF PASS, 28 checks
+``citrine_pcl``               SIGNOFF OPEN, 28 checks pass, ``drc`` open on
+                              its 'tool:' item (22,139 markers)
+``pcl_engine_final``          SIGNOFF PASS, 29 checks
+``citrine_pcl_final``         SIGNOFF OPEN, 29 checks pass, ``drc`` open on
+                              its 'tool:' item (22,115 markers)
+``pcl_engine_1200``           SIGNOFF PASS, 29 checks
+``citrine_pcl_1200``          SIGNOFF OPEN, 29 checks pass, ``record``
+                              included, ``drc`` open on its 'tool:' item
+                              (20,108 markers)
+own checks                    all PASS (exit 0): base flat +30.5 ps at SS and
+                              +15.1 ps hold at FF, port registers within
+                              41.0 ps; final +31.2 and +9.4 ps, within
+                              43.7 ps, the ECO proof; grade +10.6 and
+                              +7.3 ps, port registers within 26.6 ps of the
+                              mean, SLVT 11.0% (engine) and 28.7% (top),
+                              utilization 51.8%; 209 engine pins unmoved in
+                              both revisions and the grade
+``make handoff``              91 files with their ``MANIFEST``
+============================= ===============================================
+
+The grade top's ``record`` passes on this commit, whose figures file holds
+layout 88's (run 22); run 23's clean run of c9ae161 had failed it on
+layout 72's. The sign-off's 'tool:' items were tried again, as its notes
+ask: ``drc`` found the same M4.W.3 markers inside the engines on all three
+tops, in the same counts as in runs 22 and 23.
+
+Release bars of the grade's levels in the project's tree (``signoff run
+--release``, layouts identical to the clean run's): ``pcl_engine_1200``
+SIGNOFF PASS (30 checks); ``citrine_pcl_1200`` SIGNOFF FAIL on ``drc``
+alone (30 checks pass, ``record`` included), where the 'tool:' item may not
+stay open. CI passed on commit b05cdcb in 32 minutes.
+
 Not run
 -------
 
