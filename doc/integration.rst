@@ -148,9 +148,73 @@ Level              IR budget    Measured     Run
 ================== ============ ============ ==================================
 
 The drops are static, at TT, with 3 mW for each active 256x64 SRAM and 5 mW
-for each 256x128, and add to at most 3%. The block draws about
-1.12 W in the sign-off's power analysis of the workload run (base,
-layout 59).
+for each 256x128, and add to at most 3%.
+
+Power
+-----
+
+The power figures are those of each level's whole sign-off in run 24, the
+clean build of commit 03ae4bd, whose six layouts are byte for byte those of
+release 1.2.1. The sign-off analyses the signed-off netlist with its TT
+parasitics on the run test=workload, in mode func at corner TT, as its
+report states. Every pin's activity comes from that testbench run on the
+same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
+engine's is that of engine 0 in the block's testbench. The simulation has
+no cell delays, so glitch power is left out.
+
+=============== ================ ==================== ===================
+Power (mW)      ``pcl_engine``   ``pcl_engine_final`` ``pcl_engine_1200``
+=============== ================ ==================== ===================
+internal        56.00            56.06                59.87
+switching       4.48             4.69                 4.77
+leakage         2.205            2.205                2.209
+clock           1.99             2.07                 2.30
+sequential      3.49             3.59                 3.76
+combinational   3.48             3.58                 3.74
+macro           128.72           128.71               137.13
+total           137.68           137.95               146.93
+=============== ================ ==================== ===================
+
+=============== ================ ===================== ====================
+Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200``
+=============== ================ ===================== ====================
+internal        11.10            11.22                 13.62
+switching       9.92             10.08                 13.10
+leakage         0.094            0.094                 0.135
+clock           3.00             3.01                  3.83
+sequential      4.52             4.55                  4.81
+combinational   13.60            13.83                 18.22
+macro           1,101.46         1,103.61              1,175.46
+total           1,122.57         1,125.00              1,202.32
+=============== ================ ===================== ====================
+
+Internal, switching and leakage power are the timer's figures from the
+Liberty models of the cells and SRAMs. Clock, sequential, combinational and
+macro are groups of instances, and the macro group also holds the analysis
+power given to each active SRAM (3.0 mW for a 256x64 and 5.0 mW for a
+256x128, 3.2 and 5.34 mW at 1.2 GHz), which is 75.0 mW an engine and
+80.1 mW at 1.2 GHz. The four groups add up to the total, and the three
+kinds fall short of it by that analysis power.
+
+The top's report counts each of its eight engines as a macro at the total
+of the engine level's own whole sign-off (137.7, 138.0 and 146.9 mW), as
+its notes state. It takes no power from the engines' timing views, which
+carry none. The top's macro row is therefore eight times its engine's
+total, and its internal, switching and leakage rows and its clock,
+sequential and combinational groups cover the top's own cells alone.
+
+Nearly all of the block's leakage is in the engines' SRAMs. An engine leaks
+2.21 mW, of which its SRAMs account for 2.19 mW in the sign-off's
+per-instance table. The base and final tops' own cells leak 0.094 mW, with
+23.6% and 23.8% SLVT cells (runs 17 and 18). The 1.2 GHz top has 28.7% SLVT
+cells (run 22) and leaks 0.135 mW, which is 0.011% of its 1,202.3 mW total
+and 0.5% of the 26.9 mW of its own cells. With its eight engines the
+1.2 GHz block leaks 17.8 mW.
+
+The SRAMs have a typical view only, and their power is what that view and
+the analysis power above give, so every figure in this section is an
+estimate, as the sign-off's notes state. Power was not measured at SS or
+FF, nor on any run but the workload.
 
 Routing and blockages
 ---------------------

@@ -478,8 +478,12 @@ The top's node-word check gains the format 3 branch of the interface
 document: ``field2`` above 5, ``width2`` above 8, the widths' 5-bit sum
 above 8, ``offset2`` off a byte, and bits [63:34]. The base branch stays as
 it is for formats 0 to 2. The trial synthesis adds 14 cells to the top for
-it (run 10), ahead of the status register, in a cycle that has more than
-500 ps of slack.
+it (run 10), ahead of the status register. That cycle has little slack,
+because the change's cones run from the header registers at the west end to
+the decoder, and across the spine to the result line's status bit in the
+east column. At 888.88 ps they ended at +7.5 ps in the flow's own timing in
+the ECO on layout 57 (run 15), and at +71.3 ps on layout 59 only after a
+second repair on their routed wires (run 18).
 
 Area
 ~~~~
