@@ -40,7 +40,8 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
         check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
         compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative \
         check-clocks-spare-negative compare-engines-grade compare-engines-grade-negative \
-        flat-report flat-report-grade
+        checks-final-grade compare-engines-final-grade compare-engines-final-grade-negative check-clock-targets-negative \
+        flat-report flat-report-grade flat-report-final-grade flat-report-final-engine-grade-top
 
 # the checks of each level, then those of the project as a whole
 CHECKS_LEVELS := check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
@@ -63,11 +64,23 @@ checks-grade: compare-engines-grade
 	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_1200 \
 	  CHECK_ENGINE_LEVEL=pcl_engine_1200 CHECK_TOP_LEVEL=citrine_pcl_1200 CHECK_PORT_SPARE=5
 
+# the level checks on the final revision at 1.2 GHz: its engine from build/final_1200 with its own
+# constraints, its top the grade top's layout with the ECO (so the top's scan chains are the grade
+# top's) under the grade top's constraints, the port registers held a spare inside the limit; then its
+# engine's pins against the base engine's
+checks-final-grade: compare-engines-final-grade
+	@$(MAKE) --no-print-directory $(CHECKS_LEVELS) CHECK_ROOT=build/checks/final_1200 CHECK_BUILD=build/final_1200 \
+	  CHECK_ENGINE=build/final_1200/pcl_engine CHECK_TOP=build/final_1200/citrine_pcl \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final_1200 \
+	  CHECK_ENGINE_LEVEL=pcl_engine_final_1200 CHECK_TOP_LEVEL=citrine_pcl_1200 CHECK_PORT_SPARE=5 \
+	  CHECK_TOP_CHAINS=build/grade/citrine_pcl/scan/chains.txt CHECK_TOP_STAGES=build/final_1200/citrine_pcl/final/final.def
+
 checks: $(CHECKS_LEVELS) compare-engines check-eco-proof
 checks-negative: check-scan-negative check-xprop-negative check-slvt-negative check-utilization-negative \
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
                  compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative \
-                 check-clocks-spare-negative compare-engines-grade-negative
+                 check-clocks-spare-negative compare-engines-grade-negative compare-engines-final-grade-negative \
+                 check-clock-targets-negative
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top
@@ -214,6 +227,17 @@ flat-report-grade:
 	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_1200 \
 	  CHECK_TOP_LEVEL=citrine_pcl_1200
 
+flat-report-final-grade:
+	@$(MAKE) --no-print-directory flat-report CHECK_ROOT=build/checks/final_1200 \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final_1200 \
+	  CHECK_TOP_LEVEL=citrine_pcl_1200
+
+# the final engine at 1.2 GHz timed flat in the grade top as it stands, before the decoder's ECO
+flat-report-final-engine-grade-top:
+	@$(MAKE) --no-print-directory flat-report CHECK_ROOT=build/checks/final_1200/before_eco \
+	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_1200 \
+	  CHECK_TOP_LEVEL=citrine_pcl_1200
+
 # a level without parasitics, and the engine at a period it cannot meet
 check-flat-timing-negative:
 	@mkdir -p $(CHECK_ROOT)/negative
@@ -258,6 +282,38 @@ compare-engines-grade-negative:
 	  $(CHECK_ROOT)/negative/moved_pin_grade.lef
 	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_GRADE) \
 	  --final-lef $(CHECK_ROOT)/negative/moved_pin_grade.lef
+
+# the base engine against the final revision's at 1.2 GHz, which keeps every pin where the base engine
+# has it and routes within 56%; the table in doc/ is this check's output
+CHECK_FINAL_GRADE_ENGINE := build/final_1200/pcl_engine
+COMPARE_FINAL_GRADE = python3 scripts/compare_engines.py --base-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
+  --base-def $(CHECK_ENGINE)/final/final.def --final-def $(CHECK_FINAL_GRADE_ENGINE)/final/final.def \
+  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) --limit 56 --label "Final 1.2 GHz"
+
+compare-engines-final-grade:
+	@$(COMPARE_FINAL_GRADE) --final-lef $(CHECK_FINAL_GRADE_ENGINE)/views/pcl_engine.lef \
+	  --table doc/engine_final_grade.rst --target compare-engines-final-grade
+
+compare-engines-final-grade-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py move-pin $(CHECK_FINAL_GRADE_ENGINE)/views/pcl_engine.lef \
+	  $(CHECK_ROOT)/negative/moved_pin_final_grade.lef
+	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_FINAL_GRADE) \
+	  --final-lef $(CHECK_ROOT)/negative/moved_pin_final_grade.lef
+
+# The final engine at 1.2 GHz is held to the grade engine's clock insertion in its clock-tree step.
+# Built with the grade engine's skew bound, its tree is 28 ps early, and the step must stop.
+CLOCK_TARGETS_NEGATIVE := $(CHECK_ROOT)/negative/clock_targets
+check-clock-targets-negative: $(FINAL_GRADE_ENGINE_DIR)/place/placed.odb
+	@mkdir -p $(CLOCK_TARGETS_NEGATIVE)
+	@printf 'source $(FINAL_GRADE_ENGINE_SETTINGS)\nset clock_max_skew 25\n' > $(CLOCK_TARGETS_NEGATIVE)/settings.tcl
+	@$(CHECK_NEGATIVE) --expect "registers at 259.9 ps on average and [0-9.]+ ps latest, over 5.0 ps from the targets" -- \
+	  sh -c 'export DESIGN=$(ENGINE) FLOW_SETTINGS=$(CLOCK_TARGETS_NEGATIVE)/settings.tcl SDC=$(FINAL_GRADE_ENGINE_SDC) \
+	    IN=$(FINAL_GRADE_ENGINE_DIR)/place/placed.odb OUT_DB=$(CLOCK_TARGETS_NEGATIVE)/cts.odb OUT_DIR=$(CLOCK_TARGETS_NEGATIVE) \
+	    NETLIST=$(FINAL_GRADE_ENGINE_DIR)/place/placed.odb BUILD_DIR=$(FINAL_GRADE_ENGINE_DIR) \
+	    BUILD_ROOT=$(abspath $(FINAL_GRADE_DIR)) && ($(call layout,flow/clock_tree.tcl,$(CLOCK_TARGETS_NEGATIVE)/cts.log)) \
+	    > /dev/null && echo "check-clock-targets: PASS" \
+	    || { sed -n "s/^Error: .*clock tree: /check-clock-targets: FAIL /p" $(CLOCK_TARGETS_NEGATIVE)/cts.log; exit 1; }'
 
 # the final top's patched netlist is proved equal to the final RTL, and a patch with one changed
 # endpoint left out is not

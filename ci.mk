@@ -3,12 +3,13 @@
 # levels of the base and of the speed grade, and the floorplan check of the placed engine
 
 include grade.mk
+include final_grade.mk
 
 CI_OUT := build/signoff/ci
 
-.PHONY: ci ci-bench ci-final-bench ci-early ci-grade-early ci-floorplan
+.PHONY: ci ci-bench ci-final-bench ci-early ci-grade-early ci-final-grade-early ci-floorplan
 
-ci: ci-bench ci-final-bench ci-flow ci-early ci-grade-early ci-floorplan
+ci: ci-bench ci-final-bench ci-flow ci-early ci-grade-early ci-final-grade-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
@@ -31,6 +32,17 @@ ci-grade-early: $(GRADE_ENGINE_DIR)/place/placed.def $(GRADE_TOP_DIR)/synth/netl
 	signoff run signoff/$(GRADE_ENGINE).toml --early $(GRADE_ENGINE_DIR)/place/placed.def --out $(CI_OUT)/$(GRADE_ENGINE)_early
 	signoff run signoff/$(GRADE_TOP).toml --early $(GRADE_TOP_DIR)/synth/netlist.v --out $(CI_OUT)/$(GRADE_TOP)_early
 
+# the final revision at 1.2 GHz runs the final sources and testbench, which ci-final-bench checks,
+# so its levels get the lock, the design check and the early sign-off: its engine placed, and its
+# top synthesized on the grade engine's views
+ci-final-grade-early: $(FINAL_GRADE_ENGINE_DIR)/place/placed.def $(FINAL_GRADE_TOP_DIR)/synth/netlist.v
+	signoff run signoff/$(FINAL_GRADE_ENGINE).toml --only lock,design --out $(CI_OUT)/$(FINAL_GRADE_ENGINE)
+	signoff run signoff/$(FINAL_GRADE_TOP).toml --only lock,design --out $(CI_OUT)/$(FINAL_GRADE_TOP)
+	signoff run signoff/$(FINAL_GRADE_ENGINE).toml --early $(FINAL_GRADE_ENGINE_DIR)/place/placed.def \
+	  --out $(CI_OUT)/$(FINAL_GRADE_ENGINE)_early
+	signoff run signoff/$(FINAL_GRADE_TOP).toml --early $(FINAL_GRADE_TOP_DIR)/synth/netlist.v \
+	  --out $(CI_OUT)/$(FINAL_GRADE_TOP)_early
+
 # utilization is held to its target on the routed engine by make signoff, since the tree and
 # repair add cells; here the placed engine is held to the rest of the plan
 ci-floorplan: $(ENGINE_DIR)/place/placed.def
@@ -46,9 +58,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-final
 	$(MAKE) --no-print-directory signoff-engine-grade
 	$(MAKE) --no-print-directory signoff-top-grade
+	$(MAKE) --no-print-directory signoff-engine-final-grade
+	$(MAKE) --no-print-directory signoff-top-final-grade
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-final
 	$(MAKE) --no-print-directory checks-grade
+	$(MAKE) --no-print-directory checks-final-grade
 
 # the final revision's engine in the base floorplan, to GDS and views, then its whole sign-off
 .PHONY: signoff-engine-final
@@ -68,7 +83,8 @@ signoff-top-final:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-# handoff_level REVISION LEVEL BUILD SIGNOFF
+# handoff_level REVISION LEVEL BUILD SIGNOFF [CONSTRAINTS]: the constraints folder is the level's own
+# unless named
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)/$(2)
 	@cp $(3)/final/final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
@@ -77,7 +93,7 @@ define handoff_level
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  cp $(4)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(2)/$(2)_$$lower.spef || exit 1; \
 	  for mode in func shift; do \
-	    python3 scripts/handoff_sdc.py --sdc constraints/$(2)/$$mode.sdc --tsv $(4)/timing/$$mode/$$corner/sta.tsv \
+	    python3 scripts/handoff_sdc.py --sdc constraints/$(or $(5),$(2))/$$mode.sdc --tsv $(4)/timing/$$mode/$$corner/sta.tsv \
 	      --netlist $(4)/layout/final.v --out $(HANDOFF)/$(1)/$(2)/$(2)_$${mode}_$$lower.sdc || exit 1; \
 	  done; \
 	done
@@ -110,5 +126,9 @@ handoff:
 	$(call handoff_level,grade_1200,$(GRADE_ENGINE),$(GRADE_ENGINE_DIR),build/signoff/$(GRADE_ENGINE))
 	$(call handoff_views,grade_1200,$(GRADE_ENGINE_DIR),$(GRADE_ENGINE))
 	$(call handoff_top_views,grade_1200,$(GRADE_TOP_DIR),$(GRADE_TOP))
+	$(call handoff_level,final_1200,$(FINAL_GRADE_TOP),$(FINAL_GRADE_TOP_DIR),build/signoff/$(FINAL_GRADE_TOP),$(GRADE_TOP))
+	$(call handoff_level,final_1200,$(FINAL_GRADE_ENGINE),$(FINAL_GRADE_ENGINE_DIR),build/signoff/$(FINAL_GRADE_ENGINE))
+	$(call handoff_views,final_1200,$(FINAL_GRADE_ENGINE_DIR),$(FINAL_GRADE_ENGINE))
+	$(call handoff_top_views,final_1200,$(FINAL_GRADE_TOP_DIR),$(FINAL_GRADE_TOP))
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"

@@ -24,20 +24,35 @@ proc clock_arrival {iterm} {
   return [expr {($early + $late) / 2}]
 }
 
-# each SRAM clock against the registers' mean
-estimate_parasitics -placement
-set arrivals {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL"} {
-      lappend arrivals [clock_arrival $iterm]
+proc register_arrivals {block} {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL"} {
+        lappend arrivals [clock_arrival $iterm]
+      }
     }
   }
+  return $arrivals
 }
+
+# each SRAM clock against the registers' mean
+estimate_parasitics -placement
+set arrivals [register_arrivals $block]
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts "clock tree: registers at [format %.1f $target] ps on average at SS"
+
+# a level whose views must match another engine's is held to that tree's mean and latest register,
+# as this step estimates them on both
+if {[info exists clock_mean_target]} {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts "clock tree: registers at [format %.1f $target] ps on average, latest [format %.1f $latest] ps (targets $clock_mean_target and $clock_latest_target)"
+  if {abs($target - $clock_mean_target) > $clock_target_tolerance || abs($latest - $clock_latest_target) > $clock_target_tolerance} {
+    error "clock tree: registers at [format %.1f $target] ps on average and [format %.1f $latest] ps latest, over $clock_target_tolerance ps from the targets"
+  }
+}
 foreach inst [sram_instances fakeram_*] {
   set iterm [$inst findITerm clk]
   set gap [expr {[clock_arrival $iterm] - $target}]

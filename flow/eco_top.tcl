@@ -288,6 +288,41 @@ foreach inst $locked {
 set check $out/route_check.rpt
 detailed_route -check_only -output_drc $check
 file copy -force $check $out/route_check_first.rpt
+
+# The clock and reset nets keep their routed wires. A violation on one of them stops the ECO, so
+# that it is mended at its cause instead of being rerouted with the rest.
+set kept {}
+set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm rst_n] getNet]]
+foreach name {u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n} {
+  lappend queue [$block findNet $name]
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [dict exists $kept [$net getName]]} {
+    continue
+  }
+  dict set kept [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+}
+set handle [open $check]
+set named [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+close $handle
+foreach name $named {
+  if {[dict exists $kept [string range $name 4 end]]} {
+    error "eco: the route check names [string range $name 4 end], a clock or reset net, which is not rerouted"
+  }
+}
+puts "eco: [dict size $kept] clock and reset nets kept out of the reroute"
 set left [reroute_violations $check $reroute_rounds {*}$route_args -output_drc $out/route_reroute_drc.rpt]
 puts "route: $left violations left"
 
