@@ -95,14 +95,18 @@ $(FINAL_GRADE_ENGINE_DIR)/views/$(ENGINE).lef: $(FINAL_GRADE_ENGINE_DIR)/views/v
 $(FINAL_GRADE_ENGINE_VIEW_SLOW) $(FINAL_GRADE_ENGINE_DIR)/views/$(ENGINE)_tt.lib $(FINAL_GRADE_ENGINE_DIR)/views/$(ENGINE)_ff.lib: $(FINAL_GRADE_ENGINE_DIR)/views/$(ENGINE).lef
 
 # top synthesis of the final sources against the grade engine's slow view, whose pins the final
-# engine keeps; the view is read as it stands and never rebuilt from here
+# engine keeps; the view is read as it stands and never rebuilt from here. The grade top's
+# constraints take the bound on the decoder change's cones (cones.sdc) for this synthesis alone.
+FINAL_GRADE_CONES_SDC := constraints/$(FINAL_GRADE_TOP)/cones.sdc
 $(FINAL_GRADE_TOP_DIR)/synth/netlist.inputs: FORCE | $(FINAL_GRADE_SOURCES) $(GRADE_ENGINE_VIEW_SLOW)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(FINAL_GRADE_TOP_FILES) $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_TOP_SDC) tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
+	@$(STAMP) $@ $(FINAL_GRADE_TOP_FILES) $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_TOP_SDC) $(FINAL_GRADE_CONES_SDC) tools/synth.tcl \
+	  "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
 $(FINAL_GRADE_TOP_DIR)/synth/netlist.v: $(FINAL_GRADE_TOP_DIR)/synth/netlist.inputs
 	@echo "[$(FINAL_GRADE_TOP)] synthesis"
 	@rm -rf $(@D)/stages
-	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),$(GRADE_TOP_SDC),$(SRAM_LIBS) $(GRADE_ENGINE_VIEW_SLOW),$(FINAL_GRADE_TOP_FILES))
+	@cat $(GRADE_TOP_SDC) $(FINAL_GRADE_CONES_SDC) > $(@D)/synth.sdc
+	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),$(@D)/synth.sdc,$(SRAM_LIBS) $(GRADE_ENGINE_VIEW_SLOW),$(FINAL_GRADE_TOP_FILES))
 
 # the changed endpoints against the grade top's synthesis, their cones and the patch's proof
 FINAL_GRADE_ECO_DIR := $(FINAL_GRADE_TOP_DIR)/eco
@@ -180,11 +184,13 @@ signoff-top-final-grade:
 	$(MAKE) --no-print-directory final-grade-top-gds final-grade-top-views LAYOUT_THREADS=8
 	signoff run signoff/$(FINAL_GRADE_TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(FINAL_GRADE_TOP)
 
-# child-address slack at SS after hold repair, against the period and against the base engines'
-# 683.33 ps line, which this level reports and does not bind
+# child-address slack at SS after hold repair and routed, against the period and against the base
+# engines' 683.33 ps line, which this level reports and does not bind
 .PHONY: final-grade-engine-address
-final-grade-engine-address: $(FINAL_GRADE_ENGINE_DIR)/cts/cts.odb
-	@awk '/^address_setup_/ { found++; kind = $$1; sub(/^address_setup_/, "", kind); sub(/_slack_ps$$/, "", kind); \
-	  printf "child address %s: %+.1f ps against 833.33 ps, %+.1f ps against 683.33 ps\n", kind, $$2, $$2 - 150 } \
-	  END { if (found != 2) { print "child address: " found + 0 " SRAM kinds in the summary, 2 expected"; exit 1 } }' \
-	  $(FINAL_GRADE_ENGINE_DIR)/cts/summary.txt
+final-grade-engine-address: $(FINAL_GRADE_ENGINE_DIR)/cts/cts.odb $(FINAL_GRADE_ENGINE_DIR)/final/final.odb
+	@for stage in cts final; do \
+	  awk -v stage=$$stage '/^address_setup_/ { found++; kind = $$1; sub(/^address_setup_/, "", kind); sub(/_slack_ps$$/, "", kind); \
+	    printf "child address %s, %s: %+.1f ps against 833.33 ps, %+.1f ps against 683.33 ps\n", kind, stage, $$2, $$2 - 150 } \
+	    END { if (found != 2) { print "child address: " found + 0 " SRAM kinds in the " stage " summary, 2 expected"; exit 1 } }' \
+	    $(FINAL_GRADE_ENGINE_DIR)/$$stage/summary.txt || exit 1; \
+	done

@@ -69,6 +69,59 @@ dict for {net key} [dict get $patch sources] {
   }
   dict set nets $net $layout_net
 }
+# A source can be read from the base's own repeated copy of it nearest the changed endpoints
+# (eco_source_taps): the base carries each header bit to its decoder logic on repeaters, and cones
+# that read the register itself must cross the same span again on wires of their own.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[info exists eco_source_taps] && $eco_source_taps} {
+  set sum_x 0
+  set sum_y 0
+  dict for {key net} [dict get $patch endpoints] {
+    lassign [inst_center [[layout_iterm $key] getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [dict size [dict get $patch endpoints]]
+  set anchor_x [expr {$sum_x / $count}]
+  set anchor_y [expr {$sum_y / $count}]
+  set taps 0
+  dict for {name source} $nets {
+    lassign [inst_center [[$source getFirstOutput] getInst]] x y
+    set best $source
+    set best_distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    set queue [list $source]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set copy [[$inst findITerm Y] getNet]
+        if {$copy eq "NULL"} {
+          continue
+        }
+        lappend queue $copy
+        lassign [inst_center $inst] x y
+        set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        if {$distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $source} {
+      incr taps
+    }
+    dict set nets $name $best
+  }
+  puts "eco: $taps of [dict size $nets] sources read from repeated copies near the endpoints"
+}
+
 if {[dict size [dict get $patch constants]]} {
   error "eco: constants in the patch are not handled"
 }
@@ -173,6 +226,59 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $added] gates added, [llength $removed] swept"
 
+# Where the layout names a delay (eco_capture_delay: cell and count), the changed registers take
+# their clock that many buffers late, one chain on each leaf net that reaches them. Their cones
+# launch from header registers that are clocked about 80 ps after them, and their own outputs keep
+# over 200 ps of setup. Their scan inputs are freed for the hold repair.
+set capture_buffers {}
+if {[info exists eco_capture_delay]} {
+  lassign $eco_capture_delay capture_cell capture_count
+  set capture_pins {}
+  foreach key [dict keys [dict get $patch endpoints]] {
+    set inst [[layout_iterm $key] getInst]
+    dict lappend capture_pins [[[$inst findITerm CLK] getNet] getName] $inst
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net ne "NULL"} {
+      dict set nets scan_in_[$inst getName] $scan_net
+    }
+  }
+  dict for {clock_net insts} $capture_pins {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst [lsort -unique $insts] {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+      lassign [inst_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+    for {set stage 0} {$stage < $capture_count} {incr stage} {
+      set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $capture_cell -load_pins $pins \
+        -location $location -buffer_name capture_delay -net_name capture_delay]]]
+      lappend capture_buffers $buffer
+      foreach pin {A Y} {
+        set net [[$buffer findITerm $pin] getNet]
+        dict set nets capture_[$net getName] $net
+      }
+    }
+    puts "eco: $capture_count $capture_cell ahead of [llength $pins] clock pins on $clock_net"
+  }
+}
+
+# named base cells take another size in place (eco_resized_cells: name and cell pairs)
+if {[info exists eco_resized_cells]} {
+  foreach {name cell} $eco_resized_cells {
+    set inst [layout_inst $name]
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      error "eco: no master $cell"
+    }
+    puts "eco: $name from [[$inst getMaster] getName] to $cell"
+    $inst swapMaster $master
+  }
+}
+
 # the base top's cells stay as they are: repair may size and buffer only what the patch adds
 # and keep their places: the legalizer moves only the new cells
 set held {}
@@ -186,6 +292,12 @@ foreach inst [$block getInsts] {
       lappend locked $inst
     }
   }
+}
+foreach buffer $capture_buffers {
+  $buffer setDoNotTouch 0
+  $buffer setPlacementStatus PLACED
+  set held [lsearch -all -inline -not -exact $held $buffer]
+  set locked [lsearch -all -inline -not -exact $locked $buffer]
 }
 # and so do their nets, but for those that the patch reads or adds: the source nets may take
 # buffers for the new loads
