@@ -89,3 +89,17 @@ pcl_engine_final,setup_slack_ns,0.029132
 pcl_engine_final,synth_cells,8495
 pcl_engine_final,timed_endpoints,14389
 pcl_engine_final,wire_length_um,245722
+pcl_engine_final_1200,bench_latency_cycles,24
+pcl_engine_final_1200,bench_lookups_per_kcycle,1000
+pcl_engine_final_1200,cell_area_um2,1901.64
+pcl_engine_final_1200,core_area_um2,24144.5
+pcl_engine_final_1200,die_area_um2,24144.5
+pcl_engine_final_1200,excepted_endpoints,0
+pcl_engine_final_1200,exceptions,2
+pcl_engine_final_1200,hold_slack_ns,0.010281
+pcl_engine_final_1200,period_ns,0.83333
+pcl_engine_final_1200,power_mw,147.169
+pcl_engine_final_1200,setup_slack_ns,0.048917
+pcl_engine_final_1200,synth_cells,8425
+pcl_engine_final_1200,timed_endpoints,14389
+pcl_engine_final_1200,wire_length_um,248025
