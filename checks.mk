@@ -288,7 +288,7 @@ compare-engines-grade-negative:
 CHECK_FINAL_GRADE_ENGINE := build/final_1200/pcl_engine
 COMPARE_FINAL_GRADE = python3 scripts/compare_engines.py --base-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
   --base-def $(CHECK_ENGINE)/final/final.def --final-def $(CHECK_FINAL_GRADE_ENGINE)/final/final.def \
-  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) --limit 56 --label "Final 1.2 GHz"
+  $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) --limit 56 --label "1.2 GHz" --kind "final revision"
 
 compare-engines-final-grade:
 	@$(COMPARE_FINAL_GRADE) --final-lef $(CHECK_FINAL_GRADE_ENGINE)/views/pcl_engine.lef \

@@ -194,3 +194,12 @@ final-grade-engine-address: $(FINAL_GRADE_ENGINE_DIR)/cts/cts.odb $(FINAL_GRADE_
 	    END { if (found != 2) { print "child address: " found + 0 " SRAM kinds in the " stage " summary, 2 expected"; exit 1 } }' \
 	    $(FINAL_GRADE_ENGINE_DIR)/$$stage/summary.txt || exit 1; \
 	done
+
+# pictures of the top: the die as openroad draws it, and where the ECO's cells sit
+.PHONY: final-grade-top-images
+final-grade-top-images: $(FINAL_GRADE_TOP_DIR)/final/final.def
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) FLOW_SETTINGS=$(FINAL_GRADE_TOP_SETTINGS) BUILD_ROOT=$(abspath $(FINAL_GRADE_DIR)) \
+	  BUILD_DIR=$(FINAL_GRADE_TOP_DIR) openroad -exit -no_splash -no_init flow/images_eco.tcl > $(FINAL_GRADE_TOP_DIR)/images.log 2>&1 \
+	  || { tail -5 $(FINAL_GRADE_TOP_DIR)/images.log; exit 1; }
+	@$(PYTHON_EXE) scripts/eco_picture.py --def $(FINAL_GRADE_TOP_DIR)/final/final.def --cells $(FINAL_GRADE_TOP_DIR)/final/eco_cells.txt \
+	  --macro-size 279.45 86.40 --out $(FINAL_GRADE_TOP_DIR)/images/eco_placement.png
