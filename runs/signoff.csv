@@ -44,6 +44,21 @@ citrine_pcl_final,setup_slack_ns,0.03969
 citrine_pcl_final,synth_cells,8932
 citrine_pcl_final,timed_endpoints,15679
 citrine_pcl_final,wire_length_um,423791
+citrine_pcl_final_1200,bench_latency_cycles,24
+citrine_pcl_final_1200,bench_lookups_per_kcycle,1000
+citrine_pcl_final_1200,cell_area_um2,3696.07
+citrine_pcl_final_1200,core_area_um2,222035
+citrine_pcl_final_1200,die_area_um2,222035
+citrine_pcl_final_1200,excepted_endpoints,18
+citrine_pcl_final_1200,exceptions,9
+citrine_pcl_final_1200,hold_slack_ns,0.008779
+citrine_pcl_final_1200,max_delays_ns,2.19333
+citrine_pcl_final_1200,period_ns,0.83333
+citrine_pcl_final_1200,power_mw,1204.71
+citrine_pcl_final_1200,setup_slack_ns,0.013703
+citrine_pcl_final_1200,synth_cells,9290
+citrine_pcl_final_1200,timed_endpoints,15679
+citrine_pcl_final_1200,wire_length_um,532675
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1762.55
