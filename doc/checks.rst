@@ -44,8 +44,11 @@ Target                          Measures                                       L
 ``make checks`` runs every check and ``make checks-negative`` every negative
 target. ``make checks-final`` runs the level checks on the final revision
 and ``make checks-grade`` on the 1.2 GHz speed grade, with that level's own
-constraints and sign-off runs, and ``compare-engines-grade``. The tools that
-the checks run are named in the tools folder.
+constraints and sign-off runs, and ``compare-engines-grade``. ``make
+checks-final-grade`` does the same on the final revision at 1.2 GHz, with
+its engine's constraints, the grade top's constraints, the grade top's scan
+chains and ``compare-engines-final-grade``. The tools that the checks run
+are named in the tools folder.
 
 Inputs
 ------
@@ -228,7 +231,27 @@ M5 pitch, and the check then fails on it.
 ``compare-engines-grade`` compares the speed grade's engine with the base
 engine in the same way, with its utilization held to 52.9%, and writes
 ``doc/engine_grade.rst``. Its negative target moves a pin of a copy of the
-grade engine's abstract.
+grade engine's abstract. ``compare-engines-final-grade`` does the same for
+the final revision's engine at 1.2 GHz, held to 56%, and writes
+``doc/engine_final_grade.rst``.
+
+Clock-tree targets
+------------------
+
+The final engine at 1.2 GHz must be clocked as the grade engine, whose
+views the grade top's frozen tree was built to. Its clock-tree step
+estimates the registers' mean and latest arrival at SS on placement
+parasitics and stops the flow when either lies more than 5 ps from the
+grade engine's figures at the same step (``clock_mean_target`` and
+``clock_latest_target`` in the level's settings).
+``check-clock-targets-negative`` runs the step with the grade engine's skew
+bound of 25 ps, whose tree is 28 ps early, and passes only if the step
+stops on it. The step's
+estimate follows the sign-off's mean but not its latest register, so the
+sign-off figures of ``check-clocks-engine`` are the ones compared in the
+specification. ``make final-grade-engine-address`` prints the child-address
+slack against the period and against 683.33 ps, and fails when the stage's
+summary lacks either SRAM kind.
 
 ECO proof
 ---------

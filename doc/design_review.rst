@@ -575,3 +575,151 @@ changed the grade top for G2 and G6.
        flat timing.
      - run 22 (layouts 85 and 87; layouts 80 to 84 and 86), run 24
        (layouts 89 to 101)
+
+Final revision at 1.2 GHz
+-------------------------
+
+The plan of the final revision at 1.2 GHz (Final revision at 1.2 GHz in the
+specification) was reviewed against its budgets and limits with the
+figures of release 1.2.1. Cases P1 to P4 came from that review. Cases P5
+and P6 came from tracing the grade's clock figures. Cases P7 to P12 came
+from a reviewer who had no part in the written section and had the
+requirements, the plan, the limits and the section; the section was
+corrected for each (run 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The decoder ECO's nine cones run from the header registers at the
+       west end to the decoder and the result line's status bit. At
+       888.88 ps they ended at +7.5 ps (layout 57) and +71.3 ps (layout 59)
+       only after repair; less 55.6 ps that is -48.1 and +15.7 ps. The
+       reroute released every held net, clock leaf nets among them, and the
+       specification still said the change had 500 ps of slack.
+     - high
+     - Tried first on layout 88 with the grade engine's views, the ECO as
+       at 1.125 GHz missed by 676.5 ps. Three changes close it: the cones
+       read the base's repeated copies of their sources near the decoder,
+       their synthesis bounds them to 250 ps, and the nine changed
+       registers take their clock four buffers late. They then keep
+       +23.4 ps with the grade engine's views and +0.9 ps with the final
+       engine's in the layout timer. Freeing the source nets' repeaters
+       for sizing also closed them (+28.2 ps) but resized 230 and moved 91
+       of the grade top's cells, so the late clock is kept. The clock and
+       reset nets stay out of the reroute: a
+       route-check violation on one stops the ECO. The specification is
+       corrected.
+     - run 25 (``eco_endpoints.rpt``, ``make final-grade-top-trial``), the
+       final top's sign-off
+   * - P2
+     - Nothing held the final engine to the frozen grade tree. The grade
+       engine came out 15.4 ps later on the mean and 23.5 ps later on its
+       view's clock-tree path than the base engine with the same settings.
+     - high
+     - The clock-tree step holds the engine's mean and latest register to
+       the grade engine's (288.0 and 297.9 ps in that step) within 5 ps and
+       stops the flow otherwise (``check-clock-targets-negative``). With a
+       skew bound of 20 ps the engine lands at 285.5 and 296.2 ps; at the
+       sign-off its mean is 2.8 ps early and its latest register 6.5 ps
+       early, which is listed. The top's leaf buffers at six engines' clock
+       pins are sized down to clock them 3.1 to 4.0 ps later. Timed flat in
+       layout 88 before the ECO: +10.6 ps at SS, +2.1 ps hold at FF in both
+       modes, port registers within 28.9 ps.
+     - run 25 (``check-clocks-engine``, ``make
+       flat-report-final-engine-grade-top``, ``check-flat-timing``,
+       ``check-clocks-top``)
+   * - P3
+     - The grade engine's constraints hold the address pins to 683.33 ps.
+       The final engine's expected reserve of 143.3 ps misses that bound
+       by 6.7 ps, and buying it back would spend the last point of area.
+     - medium
+     - The final engine has its own constraints without the bound, with the
+       reason in a comment. The slack against the 683.33 ps line is
+       reported (-115.6 ps node, -92.4 ps leaf after hold repair), not
+       bound.
+     - run 25 (``make final-grade-engine-address``), the engine's sign-off
+   * - P4
+     - The ECO checks only with the router's own check, which passed an M1
+       stub on layout 85 that the sign-off's drc flagged.
+     - medium
+     - The sign-off's drc runs on the ECO layout in its whole sign-off,
+       and its markers are measured against the engine's layout by
+       ``scripts/drc_sites.py``.
+     - run 25 (the final top's whole sign-off)
+   * - P5
+     - The grade top's tree came out 52 ps later than run 20's, and the
+       header class lost 21.9 ps with the grade engine for no traced cause.
+     - medium
+     - Traced: the tree builder's timing-driven choice at the result bank's
+       new place (no copies of the merge buffer), and the flat check's
+       choice of reference register on arrivals without wires (12.9 ps
+       before and 9.0 ps after the mean). Both stated in the clock plan; the
+       flat check's weakness is listed.
+     - run 25 (tree-step trials on layouts 72 and 88, flat trials on layout
+       59)
+   * - P6
+     - A 1 ps change of the tree's skew bound moves an engine's insertion by
+       up to 23 ps, so any rebuild of an engine can move it 10 to 30 ps
+       against a frozen top tree.
+     - medium
+     - The clock-tree step's target check stops such a rebuild. It judges
+       the estimate on placement parasitics, which followed the sign-off's
+       mean within 0.3 ps but not its latest register (4.8 ps apart).
+     - run 25
+   * - P7
+     - The section put the ECO's miss down to the late launch and the
+       span. Its worst path spent 435 ps on 11 repeaters ahead of the first
+       gate and 253 ps on 5 behind the last, while the base decoder's four
+       levels keep +49 ps with the same clocks, and the launch offset is
+       80.9 ps, not 100 ps.
+     - high
+     - The path's breakdown and the 80.9 ps are stated, and the ECO reads
+       the base's repeated copies of its sources (P1).
+     - run 25
+   * - P8
+     - The top's sign-off was neither run nor reported, and the drc row
+       had no marker count.
+     - high
+     - The top's whole sign-off is run and its figures are given in the
+       run record, the integration notes and ``signoff/pending``.
+     - run 25
+   * - P9
+     - The result-output class's 20.6 ps loss was called untraced, but only
+       its required time moved: the port budgets' reference register moved.
+     - medium
+     - Stated, with the flat script's weakness listed.
+     - run 25 (flat report)
+   * - P10
+     - Hold from the engine's outputs to the pair merge keeps +2.0 ps at FF
+       flat. The engine's constraints allow its outputs any hold time from
+       the mean, while the pair merge is clocked after it, so the engine's
+       own sign-off does not guard the class.
+     - medium
+     - Stated; not changed. The flat check judges the class at every run.
+       A minimum output delay derived from the pair merge's clock offset
+       would guard it at the engine.
+     - run 25 (``check-flat-timing``)
+   * - P11
+     - The section explained the child-address step's lost reserve as what
+       the repair left, but both address figures stand above the repair's
+       aim, and the routed figures had no make target.
+     - medium
+     - Restated: without the bound, synthesis and placement build these
+       paths until they stand near the engine's worst. The make target
+       reports the routed figures too.
+     - run 25 (``make final-grade-engine-address``)
+   * - P12
+     - The figures cited a run without a record, the flat summary
+       disagreed with its table and left out two classes, and the power
+       sentence misstated its parts.
+     - low
+     - The run record is written, both flat tools' figures are named, every
+       class is in the table, and the power is given by kind and group.
+     - run 25

@@ -155,38 +155,38 @@ Power
 
 The power figures are those of each level's whole sign-off in run 24, the
 clean build of commit 03ae4bd, whose six layouts are byte for byte those of
-release 1.2.1. The sign-off analyses the signed-off netlist with its TT
+release 1.2.1, and in run 25 for the final revision at 1.2 GHz. The sign-off analyses the signed-off netlist with its TT
 parasitics on the run test=workload, in mode func at corner TT, as its
 report states. Every pin's activity comes from that testbench run on the
 same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
 engine's is that of engine 0 in the block's testbench. The simulation has
 no cell delays, so glitch power is left out.
 
-=============== ================ ==================== ===================
-Power (mW)      ``pcl_engine``   ``pcl_engine_final`` ``pcl_engine_1200``
-=============== ================ ==================== ===================
-internal        56.00            56.06                59.87
-switching       4.48             4.69                 4.77
-leakage         2.205            2.205                2.209
-clock           1.99             2.07                 2.30
-sequential      3.49             3.59                 3.76
-combinational   3.48             3.58                 3.74
-macro           128.72           128.71               137.13
-total           137.68           137.95               146.93
-=============== ================ ==================== ===================
+=============== ================ ==================== =================== =========================
+Power (mW)      ``pcl_engine``   ``pcl_engine_final`` ``pcl_engine_1200`` ``pcl_engine_final_1200``
+=============== ================ ==================== =================== =========================
+internal        56.00            56.06                59.87               59.82
+switching       4.48             4.69                 4.77                5.05
+leakage         2.205            2.205                2.209               2.212
+clock           1.99             2.07                 2.30                2.27
+sequential      3.49             3.59                 3.76                3.84
+combinational   3.48             3.58                 3.74                3.93
+macro           128.72           128.71               137.13              137.13
+total           137.68           137.95               146.93              147.17
+=============== ================ ==================== =================== =========================
 
-=============== ================ ===================== ====================
-Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200``
-=============== ================ ===================== ====================
-internal        11.10            11.22                 13.62
-switching       9.92             10.08                 13.10
-leakage         0.094            0.094                 0.135
-clock           3.00             3.01                  3.83
-sequential      4.52             4.55                  4.81
-combinational   13.60            13.83                 18.22
-macro           1,101.46         1,103.61              1,175.46
-total           1,122.57         1,125.00              1,202.32
-=============== ================ ===================== ====================
+=============== ================ ===================== ==================== ==========================
+Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200`` ``citrine_pcl_final_1200``
+=============== ================ ===================== ==================== ==========================
+internal        11.10            11.22                 13.62                13.79
+switching       9.92             10.08                 13.10                13.44
+leakage         0.094            0.094                 0.135                0.134
+clock           3.00             3.01                  3.83                 3.84
+sequential      4.52             4.55                  4.81                 4.83
+combinational   13.60            13.83                 18.22                18.69
+macro           1,101.46         1,103.61              1,175.46             1,177.35
+total           1,122.57         1,125.00              1,202.32             1,204.71
+=============== ================ ===================== ==================== ==========================
 
 Internal, switching and leakage power are the timer's figures from the
 Liberty models of the cells and SRAMs. Clock, sequential, combinational and
@@ -197,7 +197,8 @@ power given to each active SRAM (3.0 mW for a 256x64 and 5.0 mW for a
 kinds fall short of it by that analysis power.
 
 The top's report counts each of its eight engines as a macro at the total
-of the engine level's own whole sign-off (137.7, 138.0 and 146.9 mW), as
+of the engine level's own whole sign-off (137.7, 138.0, 146.9 and
+147.2 mW), as
 its notes state. It takes no power from the engines' timing views, which
 carry none. The top's macro row is therefore eight times its engine's
 total, and its internal, switching and leakage rows and its clock,
@@ -209,7 +210,8 @@ per-instance table. The base and final tops' own cells leak 0.094 mW, with
 23.6% and 23.8% SLVT cells (runs 17 and 18). The 1.2 GHz top has 28.7% SLVT
 cells (run 22) and leaks 0.135 mW, which is 0.011% of its 1,202.3 mW total
 and 0.5% of the 26.9 mW of its own cells. With its eight engines the
-1.2 GHz block leaks 17.8 mW.
+1.2 GHz block leaks 17.8 mW. The final top at 1.2 GHz has 29.0% SLVT cells
+and leaks 0.134 mW (run 25).
 
 The SRAMs have a typical view only, and their power is what that view and
 the analysis power above give, so every figure in this section is an
@@ -301,6 +303,42 @@ the result registers to ``res_*`` and from the chains' last flops to
 ``scan_out`` run 240 um inside the block (+34.3 ps and +77.8 ps flat at
 SS against the output budgets). The engine's timing views carry its later
 insertion, and the grade's top tree is balanced to them.
+
+Final revision at 1.2 GHz
+-------------------------
+
+The final revision at 1.2 GHz (``citrine_pcl_final_1200`` with
+``pcl_engine_final_1200``) is the final revision's block at the speed
+grade's clock. Its outline, pins, pin order, bump plan, ports, port budgets
+and constraints are those of the 1.2 GHz grade, and its cycle-level
+behaviour is the final revision's (the two-field cut node and the
+decoder's check of it). Its hand-off views stand in
+``build/handoff/final_1200`` under the level names, with the same files as
+above, and the cells and modules inside keep the names ``citrine_pcl`` and
+``pcl_engine``. It uses the grade top's constraints, and the engine's own
+constraints leave out the grade engine's bound on the SRAM address pins.
+
+============================== ======================== ========================
+Item                           1.2 GHz grade            Final at 1.2 GHz
+============================== ======================== ========================
+mean clock arrival, SS, flat   681.2 ps                 681.6 ps
+engines' clock inputs, flat    423.5 to 437.5 ps        428.8 to 443.9 ps
+port registers from the mean   7.7 ps (sign-off, func)  8.1 ps (sign-off, func)
+engine insertion, mean         264.4 ps                 261.6 ps
+engine power (TT, workload)    146.9 mW                 147.2 mW
+block power (TT, workload)     1,202.3 mW               1,204.7 mW
+static drop, top worst rail    1.93%                    1.93%
+static drop, engine            0.334%                   0.322%
+============================== ======================== ========================
+
+The flat figures come from ``make flat-report-final-grade`` (run 25). The
+top keeps the grade top's tree with three changes: the nine registers that
+the decoder's change feeds (``decoded_valid`` and one status bit of the
+result line) take their clock four buffers late, and the leaf buffers at
+the clock pins of engines 0, 1, 2, 4, 5 and 6 are one size smaller, so that
+the final engine's registers land where the grade engine's did. The
+engine's timing views carry its own insertion, whose clock path is 12.4 ps
+shorter than the grade engine's.
 
 Changes since release 1.0
 -------------------------

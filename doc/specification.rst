@@ -807,8 +807,232 @@ but moved the mean, from which the header budget counts, 26 ps later while
 the top's registers stayed, and the header class failed.
 
 The tree is 52 ps later at SS than on run 20's layout (mean 681.2 ps
-against 629.0 ps): under the merge branch's buffer the tree builder made
-68 buffers where it made 15 before, and balanced the rest to it. Engines 2
-and 6 take their clock 13 ps before the other six. Neither cause was
-traced. The merge classes' spread between layouts is listed in
+against 629.0 ps). The cause is the result bank at x = 902 um. The tree
+builder works in its timing-driven mode, and on run 20's placement it
+copied the merge branch's buffer to each bank (eight copies), which
+brought the tree 22 ps under the one that the geometry alone gives. With
+the result bank where it now stands it made no copy, built one subtree of
+58 buffers across 860 um and came out 30 ps over it. Built again on layout
+88's placement with only the result bank's 49 cells at their run 20
+places, the tree comes out at run 20's figure (673.4 against 679.6 ps in
+the tree step's estimate), and without the timing-driven mode both
+placements give the same tree within 2 ps (run 25). The tree is balanced,
+so it costs only the variation on the longer unshared branches.
+
+Engines 2 and 6 take their clock 13 ps before the other six. Their leaf
+buffers, pin wires and slews match those of engines 1 and 5. About 5 ps
+of the offset is the tree builder's own balance, within its skew bound,
+and the rest comes from extraction: from the tree step's estimate to the
+sign-off the east trunk that reaches engines 2 and 6 loses 34 to 37 ps
+and the west trunk 25 to 28 ps. Why the east trunk loses more was not
+found. Flat, the two engines hold 21% of the registers, so they lower the
+mean by about 3 ps.
+
+The grade engine's insertion is 15.4 ps later than the base engine's with
+the same tree settings, because its tree has one or two more buffer levels
+(most of its registers at depth 8, against depth 6 on the base engine).
+The clock gates, their fanout and the registers' spread are alike in the
+two engines, and a period 1 ps different gives the same trees. The levels
+are the tree builder's outcome at exactly these inputs: a skew bound of
+24 or 26 ps in place of 25 moves the base engine's mean by 9 to 23 ps, and
+over ten bounds from 20 to 30 ps the two placements average within 3.2 ps
+of each other. The builder reports that it keeps 37 ps back for later
+growth under a bound of 25 ps, so it works with no room (run 25).
+
+Of the header class's 37.3 ps loss when the grade engine entered the
+released top (run 20), 13.2 ps is the mean moving with the engines' later
+registers, 2.1 ps is variation, and 21.9 ps is the flat check's own: the
+constraints name the register nearest the mean arrival as the reference of
+the port budgets, and the flat timing script reads the constraints before
+the parasitics, so it picks that register on arrivals without wires. With
+the base engine the register it picked lies 12.9 ps before the real mean,
+with the grade engine 9.0 ps after it. Read again after the parasitics, the
+released top's header class is -1.7 ps with the base engine and -16.5 ps
+with the grade engine at 833.33 ps, so the released figure of +11.8 ps was
+13.5 ps high. On layout 88 the register picked lies 1.4 ps from the mean,
+so the grade's flat figures stand. This weakness of the flat check is
+listed in ``signoff/pending``.
+
+The merge classes' spread between layouts is listed in
 ``signoff/pending``.
+
+Final revision at 1.2 GHz
+-------------------------
+
+The final revision (the two-field cut) also ships at 1.2 GHz, as two levels
+of its own, ``pcl_engine_final_1200`` and ``citrine_pcl_final_1200``. They
+take the final revision's RTL and testbench as released and the speed
+grade's period, modes, corners, port budgets, outlines, pins, SRAM power and
+top layout. The engine has constraints of its own
+(``constraints/pcl_engine_final_1200``); the top uses the grade top's, and
+the synthesis from which its ECO takes the changed cones adds one bound
+(``constraints/citrine_pcl_final_1200/cones.sdc``).
+
+Budget at 833.33 ps
+~~~~~~~~~~~~~~~~~~~
+
+The second cut width lengthens the child-address step into every SRAM
+address pin. The base engines keep 150 ps of that cycle free for it, which
+the grade engine does by holding the address pins to 683.33 ps. No later
+drop is planned, so this engine times the address pins against the period
+alone, and its constraints carry no address bound. The slack against the
+683.33 ps line is reported by ``make final-grade-engine-address`` and is
+not bound, so no area is spent on it.
+
+================================ ================== ==================
+Child-address step at SS         against 833.33 ps  against 683.33 ps
+================================ ================== ==================
+node SRAMs, after hold repair    +34.4 ps           -115.6 ps
+leaf SRAMs, after hold repair    +57.6 ps           -92.4 ps
+node SRAMs, routed               +65.2 ps           -84.8 ps
+leaf SRAMs, routed               +82.2 ps           -67.8 ps
+================================ ================== ==================
+
+The figures are the layout timer's (run 25). The grade engine keeps
+179.6 ps against the period, and the drop accounts for about 36 ps of the
+difference. The rest is what synthesis and placement build without the
+bound: the address paths then have slack to spare at every step, and are
+built smaller and slower until they stand near the engine's worst paths
+(+28.7 ps after hold repair). The reserve of about 143 ps that the plan
+expected is therefore not reached, and nothing in this revision needs it.
+
+The table gives each path class's worst setup at SS and hold at FF, timed
+flat with both levels' sign-off parasitics (``make flat-report`` with the
+levels named, run 25): the grade engine in layout 88 (run 22), the final
+engine in layout 88 as it stands, before the decoder's ECO, and the final
+top with its ECO (``make flat-report-final-grade``).
+
+================================ ================== ================== ==================
+Path class (setup / hold)        Grade engine       Final engine       Final top
+================================ ================== ================== ==================
+inside an engine (leaf compare)  +34.2 / +10.9 ps   +48.5 / +10.3 ps   +48.5 / +10.3 ps
+engine to pair merge             +45.9 / +21.8 ps   +25.3 / +2.0 ps    +25.3 / +2.6 ps
+pair merge to column merge       +18.5 / +27.3 ps   +18.5 / +27.3 ps   +17.8 / +27.3 ps
+column merge to result           +56.1 / +23.0 ps   +56.1 / +23.0 ps   +56.2 / +23.0 ps
+header to ingress                +27.9 / +7.3 ps    +27.9 / +8.6 ps    +23.3 / +10.8 ps
+key builder                      +20.2 / +13.7 ps   +20.2 / +13.7 ps   +18.6 / +13.6 ps
+reset pin to first synchronizer  +10.7 / +22.1 ps   +10.7 / +22.1 ps   +10.7 / +22.1 ps
+configuration decode             +40.9 / +17.2 ps   +40.9 / +17.2 ps   +34.4 / +17.0 ps
+broadcast                        +59.4 / +13.3 ps   +59.4 / +13.3 ps   +61.0 / +13.2 ps
+egress line                      +71.9 / +15.5 ps   +71.9 / +15.5 ps   +45.8 / +15.5 ps
+result and test outputs          +34.3 / +99.9 ps   +13.7 / +87.5 ps   +24.5 / +74.1 ps
+================================ ================== ================== ==================
+
+The final engine's outputs reach the pair merge 25.8 ps later at SS and
+27 ps earlier at FF, with the pair merge's clock unchanged. The engine's
+constraints allow its outputs any hold time from the mean arrival
+(``set_output_delay -min 0``), while the pair merge's registers are
+clocked after it, so the engine's own sign-off does not guard this class.
+It keeps +2.0 ps of hold, the thinnest of the levels. On the result
+outputs only the required time moved (1,125.0 to 1,104.3 ps on
+``res_index[13]``): the port budgets count from the register nearest the
+mean arrival, which the flat script picks before it reads the parasitics,
+and with the final engine it picks another register (a weakness listed in
+``signoff/pending``). ``check-flat-timing`` gives +10.6 ps of setup at SS
+and +2.1 ps of hold at FF in both modes before the ECO, and +10.6 and
++2.6 ps on the final top, and ``check-clocks-top`` puts every port register
+within 28.9 and 26.6 ps of the mean, inside the 36.7 ps that the limit less
+its spare allows (``make checks-final-grade``).
+
+Engine
+~~~~~~
+
+The engine is synthesized for 833.33 ps from the final sources (8,425
+cells) and laid out by the base engine's scripts in the base engine's
+floorplan, with every pin where the base engine has it (``make
+compare-engines-final-grade``). The repair aims at 15 ps in the layout
+timer, as the grade engine's does. Over placement, the tree and global
+routing it made 5,289 Vt changes against 1,861 upsizes, and it leaves 7.9%
+of the cells SLVT. The engine routes at 54.7%.
+
+The top keeps the grade top's tree, which reaches the engines' clock pins
+at times that suit the grade engine, so this engine's tree is held to the
+grade engine's mean and latest register. The clock-tree step estimates both
+on placement parasitics and stops the flow when either is more than 5 ps
+from the grade engine's figures at the same step (288.0 and 297.9 ps).
+With the grade engine's skew bound of 25 ps the tree came out at 259.9 ps,
+with one or two buffer levels fewer, and buffers added ahead of the root
+moved it in steps of 16 to 22 ps. With the bound at 20 ps the builder adds
+the levels.
+
+=============================== ============== ============== ==========
+Clock insertion at SS           Grade engine   Final engine   Allowed
+=============================== ============== ============== ==========
+tree step, registers' mean      288.0 ps       285.5 ps       5 ps
+tree step, latest register      297.9 ps       296.2 ps       5 ps
+sign-off, registers' mean       264.4 ps       261.6 ps       5 ps
+sign-off, latest register       282.6 ps       276.1 ps       5 ps
+timing view, max clock path     276.4 ps       264.0 ps       none
+=============================== ============== ============== ==========
+
+The tree step's estimate follows the sign-off's mean within 0.3 ps but not
+its latest register, which is 6.5 ps early at the sign-off, 1.5 ps over
+the allowance. The top therefore takes six engines' clock later: their
+leaf buffers at the engines' clock pins are sized down (``BUFx16f`` to
+``BUFx10`` and ``BUFx12`` to ``BUFx8``), which delays the pins by 3.1 to
+4.0 ps, and are listed as exceptions to the frozen tree. Flat in the final
+top, those six engines stand within 2.2 ps of the grade engine in layout 88
+on their mean and within 3.1 ps on their latest register. Engines 3 and 7
+share a leaf buffer, whose next size down put them 6.8 ps late on the mean,
+so it keeps its size, and they stand 2.1 ps early on the mean and 5.8 ps
+early on the latest register, 0.8 ps over. The timing view's
+clock path is 12.4 ps shorter than the grade engine's. The top's tree is
+not built again, so the view's clock path sets no target here, and the
+engine's timing at the top is judged flat and by the top's sign-off.
+
+Top and the decoder's ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is the grade top's routed layout (layout 88) with the decoder's
+change as a functional ECO, made as on the base top. The nine changed
+registers' cones come from the final synthesis, the grade top's cells,
+nets, clock tree and pins are held, the patched netlist is proved equal
+to the final RTL, and the new cones are placed, routed and repaired. The
+clock and reset nets, from the clock port, the reset pin and the two
+synchronizers' outputs through their buffers and clock gates, keep their
+wires: a route-check violation on one of them stops the ECO.
+
+The cones run from the header registers at the spine's west end (x = 8 um)
+to the decoder's registers at x = 460 um and the result line's status bit
+beside them. The header registers launch 80.9 ps after the decoder's
+registers capture at SS (derates and pessimism removal included), and
+their bits reach the decoder's side of the spine on the base's repeaters,
+about 330 ps after the launch. Made as at 1.125 GHz, the ECO missed by
+676.5 ps with the grade engine's views: its cones read the registers at
+the west end, and the repair strung 11 repeaters (435 ps) along the span
+ahead of the first gate and 5 (253 ps) behind the last. Three changes close
+it:
+
+- The cones read the base's own repeated copy of each source nearest the
+  changed registers (85 of 86 sources, at x = 240 to 460 um).
+- The synthesis from which the cones are taken bounds them to 250 ps
+  (``cones.sdc``). At the full period they had ten levels and 400 ps; with
+  the bound, seven levels for 168 gates in place of 89.
+- The nine changed registers take their clock four ``BUFx4`` buffers late
+  (about 110 ps at SS). Their outputs keep over 200 ps of setup and their
+  inputs over 30 ps of hold, and their scan inputs are freed for the hold
+  repair. The buffers are exceptions to the frozen tree.
+
+With the cones read at the copies and bounded but no late clock, the ECO
+kept -2.7 ps on global routes and fell to -70 ps on routed wires. Freeing
+the source nets' repeaters for the repair, as the plan had it, also closed
+the cones (+28.2 ps), but the repair then resized 230 of the grade top's
+repeaters and moved 91, on header bits that feed the key builder and the
+broadcast too. The late clock changes 28 cells of the frozen tree and no
+placement, so it is kept. With it the cones keep +23.4 ps with the grade
+engine's views and +30.7 ps with the final engine's and the leaf buffers
+of six engines sized down, in the layout timer (run 25). The top's whole
+sign-off is open on the ``drc`` 'tool:' item alone, with +13.7 ps of setup
+and +8.8 ps of hold, and its drc finds no marker outside the engines' V4
+pads on the SRAMs' supply pins.
+
+Power and IR
+~~~~~~~~~~~~
+
+The engine draws 147.2 mW in the workload at TT: internal 59.8, switching
+5.1 and leakage 2.2 mW by kind, and clock 2.3, sequential 3.8,
+combinational 3.9 and macros 137.1 mW by group, where the macro group
+holds the SRAMs' own Liberty power and their analysis power (80.1 mW). Its
+static drop is 0.322% of the supply, within its 0.5%. The block draws
+1,204.7 mW, 2.4 mW more than the grade, and the top's worst rail drops
+1.93%, within its 2.5%, with 29.0% of the top's cells SLVT (run 25).
