@@ -33,6 +33,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 22   top 1.2GHz  sign-off OPEN  +14.1     0          +11.3     0         0     3,675.2 (a)   r22_grade_port_registers
 23   all         release        (22)      0          (22)      n/a       n/a   n/a           r23_release_1_2_1
 24   top 1.2GHz  trials         +16.7     0          +13.6     0         n/a   n/a           r24_merge_repeaters
+25   eng. final  sign-off PASS  +48.9     0          +10.3     0         0     1,901.6 (a)   r25_final_grade
+     1.2GHz
+25   top final   sign-off OPEN  +13.7     0          +8.8      0         0     3,696.1 (a)   r25_final_grade
+     1.2GHz
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -44,7 +48,8 @@ grade's top with its result bank (layout 88), on run 20's engine. Run 24 is
 a trial of the grade's top, layout 88 with the placer's other seed
 (layout 101), with the sign-off's timing group alone; its other trials
 stopped at global route or, two of them, at routing, and no layout
-changed. Area of run 01 is the standard-cell area after synthesis, and (a)
+changed. Run 25 is the final revision at 1.2 GHz: its engine, and its top,
+the decoder's ECO on layout 88, whose trials are in its record. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
@@ -60,4 +65,5 @@ Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 ``final_engine_placed.png`` and ``final_engine_congestion.png`` (run 11),
 ``final_top.png`` and ``final_top_eco_cells.png`` (run 15),
 ``top_compact.png`` and ``top_compact_congestion.png`` (run 17),
-``top_grade.png`` (run 22, layout 88).
+``top_grade.png`` (run 22, layout 88), ``top_final_grade_eco_cells.png``
+(run 25, where the final top's ECO cells stand at 1.2 GHz).
