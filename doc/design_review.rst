@@ -485,16 +485,18 @@ changed the grade top for G2 and G6.
        header budget counts, 26 ps later while the top's registers stayed,
        and the header class failed; not kept. With the result bank (G13)
        the port registers pass with the engines left as the tree puts them.
-       The rest of the shift was not traced.
+       Run 25 traced the tree's later shift to the result bank's place
+       (case P5).
      - run 20, run 22 (flat clock figures, ``make flat-report-grade``)
    * - G8
      - With the grade engine in the released top the header class loses
        37.3 ps, but the engine's later insertion can move the mean by at
        most 15.4 ps.
      - medium
-     - The section now says that at most 15.4 ps comes from the mean and
-       that the rest was not traced. The grade's own top kept +39.9 ps on
-       the class in run 20 and keeps +27.9 ps in run 22.
+     - The section now says that at most 15.4 ps comes from the mean, and
+       run 25 traced the rest to the flat script's choice of reference
+       register (case P5). The grade's own top kept +39.9 ps on the class
+       in run 20 and keeps +27.9 ps in run 22.
      - run 20 (flat classes)
    * - G9
      - The final revision adds 3.15 points, not 3.1, so a base engine at

@@ -596,9 +596,10 @@ pair-to-column class loses 4.0 ps. The key builder's clock-gate enables,
 which the header data registers reach over 350 um from the spine's west
 end, and the reset pin's 160 ps bound lose 22 and 20 ps; both move by as
 much between layouts (run 22). With the grade's engine in the released top
-the header class loses 37.3 ps. The engine's later insertion moves the
-mean arrival that the header budget counts from by at most 15.4 ps, and
-the rest of the loss was not traced.
+the header class loses 37.3 ps: 13.2 ps from the mean arrival that the
+header budget counts from, which moves with the engine's later registers,
+2.1 ps of variation, and 21.9 ps from the flat script's choice of reference
+register (Clock plan at 1.2 GHz, run 25).
 
 The child-address step keeps its 150 ps reserve: the address pins are held
 to 683.33 ps, so the reserve is the slack against that bound plus 150 ps.
