@@ -175,9 +175,10 @@ $(FINAL_GRADE_TOP_DIR)/views/$(TOP).lef: $(FINAL_GRADE_TOP_DIR)/views/views.inpu
 	done
 	@python3 scripts/abstract_pin_obs.py $(@D)/$(TOP).abstract.lef $@
 
-# each level to GDS and views, then its whole sign-off
+# each level to GDS and views, then its whole sign-off; the engine's frozen comparison reads the
+# base engine's routed layout
 signoff-engine-final-grade:
-	$(MAKE) --no-print-directory final-grade-engine LAYOUT_THREADS=8
+	$(MAKE) --no-print-directory final-grade-engine engine-route LAYOUT_THREADS=8
 	signoff run signoff/$(FINAL_GRADE_ENGINE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(FINAL_GRADE_ENGINE)
 
 signoff-top-final-grade:

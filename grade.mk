@@ -168,9 +168,10 @@ grade-top-images: $(GRADE_TOP_DIR)/place/placed.def $(GRADE_TOP_DIR)/final/final
 	    || { tail -5 $(GRADE_TOP_DIR)/images.log; exit 1; }; \
 	done
 
-# each level to GDS and views, then its whole sign-off
+# each level to GDS and views, then its whole sign-off; the engine's frozen comparison reads the
+# base engine's routed layout
 signoff-engine-grade:
-	$(MAKE) --no-print-directory grade-engine LAYOUT_THREADS=8
+	$(MAKE) --no-print-directory grade-engine engine-route LAYOUT_THREADS=8
 	signoff run signoff/$(GRADE_ENGINE).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE_ENGINE)
 
 signoff-top-grade:
