@@ -284,13 +284,14 @@ compare-engines-grade-negative:
 	  --final-lef $(CHECK_ROOT)/negative/moved_pin_grade.lef
 
 # the base engine against the final revision's at 1.2 GHz, which keeps every pin where the base engine
-# has it and routes within 56%; the table in doc/ is this check's output
+# has it and routes within 56%; the table in doc/ is this check's output. The base engine's views are
+# made first, for a checkout that builds only this level.
 CHECK_FINAL_GRADE_ENGINE := build/final_1200/pcl_engine
 COMPARE_FINAL_GRADE = python3 scripts/compare_engines.py --base-lef $(CHECK_ENGINE)/views/pcl_engine.lef \
   --base-def $(CHECK_ENGINE)/final/final.def --final-def $(CHECK_FINAL_GRADE_ENGINE)/final/final.def \
   $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) --limit 56 --label "1.2 GHz" --kind "final revision"
 
-compare-engines-final-grade:
+compare-engines-final-grade: $(CHECK_ENGINE)/views/pcl_engine.lef $(CHECK_ENGINE)/final/final.def
 	@$(COMPARE_FINAL_GRADE) --final-lef $(CHECK_FINAL_GRADE_ENGINE)/views/pcl_engine.lef \
 	  --table doc/engine_final_grade.rst --target compare-engines-final-grade
 
