@@ -231,13 +231,32 @@ b0108d82, final engine 03489c8f, final top sha256 bc3267dc). A clean clone of
 in 33 minutes, with the lock, the design check and the early sign-off of
 both new levels.
 
+A clean clone of 09af1c1 with an empty HOME then ran ``make
+signoff-engine-final-grade signoff-top-final-grade`` in 50 minutes (15:20 to
+16:11). It rebuilt the two new levels and the layouts they read (the base
+engine, the grade engine and the grade top, all byte for byte, with
+``final.def`` digests 45d9cf01, 8bad5224, b0108d82, 03489c8f and 83c86a20),
+and gave the working tree's verdicts and figures::
+
+  SIGNOFF PASS pcl_engine_final_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN citrine_pcl_final_1200 (not signed off): 29 passed; open: drc; not applicable: lock, antenna, rebuilt, faults
+
+A first clone (eda031f) stopped on the engine's ``frozen`` check, whose
+start is the base engine's routed layout, which the engine's sign-off
+target did not build (fixed in 09af1c1, for the grade engine too). In the
+clone of 09af1c1, ``make checks-final-grade`` then stopped on the base
+engine's abstract for the pin comparison (fixed in 7417fe2), and with that
+fix all fourteen checks passed in the same clone with the working tree's
+figures. In ``make signoff`` both are built before these levels.
+
 ``make handoff`` assembled 121 files in the working tree (30 of them the new
 levels'), with the sign-off outputs of release 1.1's four levels taken from
 run 24's clean build, whose layouts are byte for byte the working tree's.
 
-``make signoff`` from a clean checkout was not run with the new levels: with
-eight levels and one whole sign-off at a time it takes about four and a
-half hours, longer than this session had left after the layouts closed.
+``make signoff`` of all eight levels from a clean checkout was not run: with
+one whole sign-off at a time it takes about four and a half hours (engines
+12 to 19 minutes and tops 39 to 50 minutes each in this run), longer than
+this session had left once the layouts closed.
 The release bars of the final top (``signoff run --release``, 39 minutes)
 fail on ``drc`` alone, where nothing may stay open, with the other 30
 checks passing, ``record`` included; the engine's pass (30 checks, 19
