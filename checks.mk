@@ -45,7 +45,7 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
 
 # the checks of each level, then those of the project as a whole
 CHECKS_LEVELS := check-scan check-xprop check-slvt check-utilization check-clocks check-channels check-engine-gds \
-  check-flat-timing
+  check-flat-timing check-reset-entry
 
 # the level checks on the final revision: its engine from build/final, its top the base top's
 # layout with the ECO (so the top's scan chains are the base top's), and their sign-off runs
@@ -80,7 +80,22 @@ checks-negative: check-scan-negative check-xprop-negative check-slvt-negative ch
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
                  compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative \
                  check-clocks-spare-negative compare-engines-grade-negative compare-engines-final-grade-negative \
-                 check-clock-targets-negative
+                 check-clock-targets-negative check-reset-entry-negative
+
+# the reset's entry: the fall of rst_n, from both ends of its window, to the result valid, every result
+# register, their gate's enable, the ingress valid and the top reset register, against edge A at SS and
+# edge A - 1 at FF, on the top's routed layout as its sign-off exported it
+CHECK_RESET_ENTRY = python3 scripts/check_reset_entry.py --top citrine_pcl --netlist $(CHECK_TOP_SIGNOFF)/layout/final.v \
+  --spef-dir $(CHECK_TOP_SIGNOFF)/parasitics --block-views $(CHECK_ENGINE)/views --layout $(CHECK_TIMER)
+
+check-reset-entry:
+	@$(CHECK_RESET_ENTRY) --sdc constraints/$(CHECK_TOP_LEVEL)/func.sdc --work $(CHECK_ROOT)/reset_entry
+
+# the constraints of the layout stages before the reset ECO, which bound the fall only to the
+# synchronizers' clear pins
+check-reset-entry-negative:
+	@$(CHECK_NEGATIVE) --expect "bounded by a path delay, not by the clock edge" -- $(CHECK_RESET_ENTRY) \
+	  --sdc constraints/$(CHECK_TOP_LEVEL)/layout.sdc --work $(CHECK_ROOT)/negative/reset_entry
 
 # scan shift through every chain
 check-scan: check-scan-engine check-scan-top

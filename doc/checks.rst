@@ -36,6 +36,9 @@ Target                          Measures                                       L
                                 engine's own GDS
 ``check-flat-timing``           setup and hold with the engines flat, both     0 ps
                                 modes, SS and FF
+``check-reset-entry``           the fall of ``rst_n`` to each register that    0 ps, against the
+                                takes it through its D pin or a gate's         edges named
+                                enable, setup at edge A and hold at edge A - 1
 ``compare-engines``             every pin of the base and final engines, in    no pin moved,
                                 their abstracts and routed layouts, and both   added or removed;
                                 utilizations                                   56%
@@ -273,6 +276,26 @@ of the sign-off's Tcl, for each mode and corner. It fails when the sign-off's
 timing facts of that mode and corner name more than one reference register,
 or when the register is not in the netlist. Its negative target gives one
 input delay of a copy of those facts another register.
+
+Reset's entry
+-------------
+
+``check-reset-entry`` times the fall of ``rst_n`` on the top's routed
+netlist and parasitics as its sign-off exported them, with the engines by
+their timing views and the level's functional constraints, one corner a
+session, the parasitics read before the constraints. It follows the fall
+through the synchronizers' clear pins and clear-to-output arcs to the D pins
+of the result valid, each of the 47 result registers, the ingress valid and
+the top reset register, and to the enable of the result bank's clock gate,
+and reports each group's worst slack, arrival and required time: setup at SS
+against edge A, the edge after the one that the fall's window counts from,
+and hold at FF against that edge, edge A - 1. It fails when a register or
+path is missing, when a path is bounded by ``set_max_delay`` instead of a
+clock edge or has no hold check, when it is checked against another edge,
+when the constraints leave preset and clear arcs untimed (the check then
+still follows them, to give the arrivals), on a negative slack, and on an
+unannotated net. Its negative target runs it with the layout stages'
+constraints (``layout.sdc``), which bound the fall only to the clear pins.
 
 Flat report
 -----------
