@@ -39,14 +39,15 @@ engine-route: $(ENGINE_DIR)/final/final.def
 engine-gds: $(ENGINE_DIR)/final/final.gds
 engine-views: $(ENGINE_VIEW_SLOW)
 
-# layout stage: $(1) design, $(2) stage folder, $(3) script, $(4) input, $(5) output, $(6) further inputs
+# layout stage: $(1) design, $(2) stage folder, $(3) script, $(4) input, $(5) output, $(6) further inputs,
+# $(7) the constraints, if not the design's functional ones
 define layout_stage
 build/$(1)/$(2)/$(notdir $(5)).inputs: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@$$(STAMP) $$@ $(4) $(3) $(6) $$(FLOW_COMMON) flow/$(1).tcl constraints/$(1)/func.sdc "tools=$$(TOOL_VERSIONS)"
+	@$$(STAMP) $$@ $(4) $(3) $(6) $$(FLOW_COMMON) flow/$(1).tcl $(or $(7),constraints/$(1)/func.sdc) "tools=$$(TOOL_VERSIONS)"
 build/$(1)/$(2)/$(notdir $(5)): build/$(1)/$(2)/$(notdir $(5)).inputs
 	@echo "[$(1)] $(2): $(3)"
-	@cd . && export DESIGN=$(1) FLOW_SETTINGS=flow/$(1).tcl SDC=constraints/$(1)/func.sdc \
+	@cd . && export DESIGN=$(1) FLOW_SETTINGS=flow/$(1).tcl SDC=$(or $(7),constraints/$(1)/func.sdc) \
 	  IN=$(4) OUT_DB=$$@ OUT_DIR=$$(@D) NETLIST=$(4) BUILD_DIR=build/$(1) && \
 	  $$(call layout,$(3),$$(@D)/$(basename $(notdir $(5))).log)
 endef
@@ -63,13 +64,16 @@ $(ENGINE_DIR)/synth/netlist.v: $(ENGINE_DIR)/synth/netlist.inputs
 # the synchronizer outputs stay as written, so that test_mode held low cuts rst_n off in timing,
 # and each synchronizer keeps a clear gate of its own beside it
 TOP_KEEP_NETS := u_reset_sync.rst_sync_n u_reset_sync_result.rst_sync_n u_reset_sync.clear_n u_reset_sync_result.clear_n
+# the top's synthesis and layout up to detailed routing read the constraints that the released layouts
+# were built with; the reset ECO and the stages after it read the functional ones
+TOP_LAYOUT_SDC := constraints/$(TOP)/layout.sdc
 $(TOP_DIR)/synth/netlist.inputs: FORCE | $(ENGINE_VIEW_SLOW)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(TOP_FILES) $(ENGINE_VIEW_SLOW) constraints/$(TOP)/func.sdc tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
+	@$(STAMP) $@ $(TOP_FILES) $(ENGINE_VIEW_SLOW) $(TOP_LAYOUT_SDC) tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
 $(TOP_DIR)/synth/netlist.v: $(TOP_DIR)/synth/netlist.inputs
 	@echo "[$(TOP)] synthesis"
 	@rm -rf $(@D)/stages
-	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),constraints/$(TOP)/func.sdc,$(SRAM_LIBS) $(ENGINE_VIEW_SLOW),$(TOP_FILES))
+	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),$(TOP_LAYOUT_SDC),$(SRAM_LIBS) $(ENGINE_VIEW_SLOW),$(TOP_FILES))
 
 # engine layout
 $(eval $(call layout_stage,$(ENGINE),floorplan,flow/floorplan_engine.tcl,$(ENGINE_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl))
@@ -115,17 +119,19 @@ $(ENGINE_VIEW_SLOW) $(ENGINE_DIR)/views/$(ENGINE)_tt.lib $(ENGINE_DIR)/views/$(E
 
 # top layout
 TOP_CHECKS := flow/checks.tcl flow/checks_top.tcl flow/reports.tcl flow/reports_top.tcl
-$(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl flow/checks_top.tcl $(ENGINE_DIR)/views/$(ENGINE).lef))
-$(eval $(call layout_stage,$(TOP),grid,flow/grid.tcl,$(TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl))
-$(eval $(call layout_stage,$(TOP),scan,flow/scan_swap.tcl,$(TOP_DIR)/grid/grid.odb,swapped.odb,))
-$(eval $(call layout_stage,$(TOP),place,flow/global_place.tcl,$(TOP_DIR)/scan/swapped.odb,global.odb,))
-$(eval $(call layout_stage,$(TOP),scan,flow/scan_stitch.tcl,$(TOP_DIR)/place/global.odb,stitched.odb,flow/scan_order_top.tcl))
-$(eval $(call layout_stage,$(TOP),place,flow/place_top.tcl,$(TOP_DIR)/scan/stitched.odb,placed.odb,$(TOP_CHECKS)))
+$(eval $(call layout_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl flow/checks_top.tcl $(ENGINE_DIR)/views/$(ENGINE).lef,$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),grid,flow/grid.tcl,$(TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl,$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),scan,flow/scan_swap.tcl,$(TOP_DIR)/grid/grid.odb,swapped.odb,,$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),place,flow/global_place.tcl,$(TOP_DIR)/scan/swapped.odb,global.odb,,$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),scan,flow/scan_stitch.tcl,$(TOP_DIR)/place/global.odb,stitched.odb,flow/scan_order_top.tcl,$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),place,flow/place_top.tcl,$(TOP_DIR)/scan/stitched.odb,placed.odb,$(TOP_CHECKS),$(TOP_LAYOUT_SDC)))
 
-$(eval $(call layout_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(TOP_DIR)/place/placed.odb,cts.odb,$(TOP_CHECKS)))
-$(eval $(call layout_stage,$(TOP),route,flow/global_route_top.tcl,$(TOP_DIR)/cts/cts.odb,global.odb,$(TOP_CHECKS)))
-$(eval $(call layout_stage,$(TOP),route,flow/detailed_route_top.tcl,$(TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl))
-$(eval $(call layout_stage,$(TOP),final,flow/finish_top.tcl,$(TOP_DIR)/route/routed.odb,final.odb,$(TOP_CHECKS)))
+$(eval $(call layout_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(TOP_DIR)/place/placed.odb,cts.odb,$(TOP_CHECKS),$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),route,flow/global_route_top.tcl,$(TOP_DIR)/cts/cts.odb,global.odb,$(TOP_CHECKS),$(TOP_LAYOUT_SDC)))
+$(eval $(call layout_stage,$(TOP),route,flow/detailed_route_top.tcl,$(TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl,$(TOP_LAYOUT_SDC)))
+# the reset's entry timed and repaired on the routed top, then fill
+$(eval $(call layout_stage,$(TOP),reset,flow/eco_reset.tcl,$(TOP_DIR)/route/routed.odb,routed.odb,$(TOP_CHECKS)))
+$(eval $(call layout_stage,$(TOP),final,flow/finish_top.tcl,$(TOP_DIR)/reset/routed.odb,final.odb,$(TOP_CHECKS)))
 
 $(TOP_DIR)/place/placed.def: $(TOP_DIR)/place/placed.odb
 $(TOP_DIR)/final/final.def: $(TOP_DIR)/final/final.odb

@@ -9,6 +9,8 @@ GRADE_ENGINE_DIR := $(GRADE_DIR)/$(ENGINE)
 GRADE_TOP_DIR := $(GRADE_DIR)/$(TOP)
 GRADE_ENGINE_SDC := constraints/$(GRADE_ENGINE)/func.sdc
 GRADE_TOP_SDC := constraints/$(GRADE_TOP)/func.sdc
+# the top's synthesis and layout up to detailed routing, as the base top's
+GRADE_TOP_LAYOUT_SDC := constraints/$(GRADE_TOP)/layout.sdc
 GRADE_ENGINE_SETTINGS := flow/$(GRADE_ENGINE).tcl
 GRADE_TOP_SETTINGS := flow/$(GRADE_TOP).tcl
 GRADE_ENGINE_VIEW_SLOW := $(GRADE_ENGINE_DIR)/views/$(ENGINE)_ss.lib
@@ -44,16 +46,17 @@ $(GRADE_ENGINE_DIR)/synth/netlist.v: $(GRADE_ENGINE_DIR)/synth/netlist.inputs
 	@rm -rf $(@D)/stages
 	@$(call synth,$(ENGINE),$(@D),$(GRADE_ENGINE_SDC),$(SRAM_LIBS),$(ENGINE_FILES))
 
-# grade_stage LEVEL STAGE SCRIPT INPUT OUTPUT FURTHER_INPUTS: a stage of either level, with the
-# grade's settings and constraints, the grade's build folder as the root of the engine views
+# grade_stage LEVEL STAGE SCRIPT INPUT OUTPUT FURTHER_INPUTS [CONSTRAINTS]: a stage of either level,
+# with the grade's settings and constraints (its functional ones unless named), the grade's build
+# folder as the root of the engine views
 define grade_stage
 $(GRADE_DIR)/$(1)/$(2)/$(notdir $(5)).inputs: FORCE | $(4) $(6)
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $(4) $(3) $(6) $$(FLOW_COMMON) flow/$(1).tcl flow/$(1)_1200.tcl \
-	  constraints/$(1)_1200/func.sdc "tools=$$(TOOL_VERSIONS)"
+	  $(or $(7),constraints/$(1)_1200/func.sdc) "tools=$$(TOOL_VERSIONS)"
 $(GRADE_DIR)/$(1)/$(2)/$(notdir $(5)): $(GRADE_DIR)/$(1)/$(2)/$(notdir $(5)).inputs
 	@echo "[$(1)_1200] $(2): $(3)"
-	@export DESIGN=$(1) FLOW_SETTINGS=flow/$(1)_1200.tcl SDC=constraints/$(1)_1200/func.sdc \
+	@export DESIGN=$(1) FLOW_SETTINGS=flow/$(1)_1200.tcl SDC=$(or $(7),constraints/$(1)_1200/func.sdc) \
 	  IN=$(4) OUT_DB=$$@ OUT_DIR=$$(@D) NETLIST=$(4) BUILD_DIR=$(GRADE_DIR)/$(1) BUILD_ROOT=$(abspath $(GRADE_DIR)) \
 	  BASE_FLOORPLAN=$(GRADE_BASE_FLOORPLAN) && \
 	  $$(call layout,$(3),$$(@D)/$(basename $(notdir $(5))).log)
@@ -111,24 +114,26 @@ $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_ENGINE_DIR)/views/$(ENGINE)_tt.lib $(GRADE_ENG
 # top synthesis against the grade engine's slow view
 $(GRADE_TOP_DIR)/synth/netlist.inputs: FORCE | $(GRADE_ENGINE_VIEW_SLOW)
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(TOP_FILES) $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_TOP_SDC) tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
+	@$(STAMP) $@ $(TOP_FILES) $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_TOP_LAYOUT_SDC) tools/synth.tcl "tools=$(TOOL_VERSIONS)" "keep=$(TOP_KEEP_NETS)"
 $(GRADE_TOP_DIR)/synth/netlist.v: $(GRADE_TOP_DIR)/synth/netlist.inputs
 	@echo "[$(GRADE_TOP)] synthesis"
 	@rm -rf $(@D)/stages
-	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),$(GRADE_TOP_SDC),$(SRAM_LIBS) $(GRADE_ENGINE_VIEW_SLOW),$(TOP_FILES))
+	@SYNTH_BLACKBOXES=$(ENGINE) SYNTH_KEEP_NETS='$(TOP_KEEP_NETS)' $(call synth,$(TOP),$(@D),$(GRADE_TOP_LAYOUT_SDC),$(SRAM_LIBS) $(GRADE_ENGINE_VIEW_SLOW),$(TOP_FILES))
 
 # top layout: the base top's scripts in release 1.1's outline, with the grade engine's views
 GRADE_TOP_CHECKS := $(TOP_CHECKS) $(GRADE_ENGINE_DIR)/views/$(ENGINE).lef $(GRADE_ENGINE_VIEW_SLOW) $(GRADE_ENGINE_DIR)/views/$(ENGINE)_ff.lib
-$(eval $(call grade_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(GRADE_TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl $(GRADE_TOP_CHECKS)))
-$(eval $(call grade_stage,$(TOP),grid,flow/grid.tcl,$(GRADE_TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl))
-$(eval $(call grade_stage,$(TOP),scan,flow/scan_swap.tcl,$(GRADE_TOP_DIR)/grid/grid.odb,swapped.odb,))
-$(eval $(call grade_stage,$(TOP),place,flow/global_place.tcl,$(GRADE_TOP_DIR)/scan/swapped.odb,global.odb,))
-$(eval $(call grade_stage,$(TOP),scan,flow/scan_stitch.tcl,$(GRADE_TOP_DIR)/place/global.odb,stitched.odb,flow/scan_order_top.tcl))
-$(eval $(call grade_stage,$(TOP),place,flow/place_top.tcl,$(GRADE_TOP_DIR)/scan/stitched.odb,placed.odb,$(GRADE_TOP_CHECKS)))
-$(eval $(call grade_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(GRADE_TOP_DIR)/place/placed.odb,cts.odb,$(GRADE_TOP_CHECKS)))
-$(eval $(call grade_stage,$(TOP),route,flow/global_route_top.tcl,$(GRADE_TOP_DIR)/cts/cts.odb,global.odb,$(GRADE_TOP_CHECKS)))
-$(eval $(call grade_stage,$(TOP),route,flow/detailed_route_top.tcl,$(GRADE_TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl))
-$(eval $(call grade_stage,$(TOP),final,flow/finish_top.tcl,$(GRADE_TOP_DIR)/route/routed.odb,final.odb,$(GRADE_TOP_CHECKS)))
+$(eval $(call grade_stage,$(TOP),floorplan,flow/floorplan_top.tcl,$(GRADE_TOP_DIR)/synth/netlist.v,floorplan.odb,flow/taps.tcl $(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),grid,flow/grid.tcl,$(GRADE_TOP_DIR)/floorplan/floorplan.odb,grid.odb,flow/grid_upper.tcl,$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),scan,flow/scan_swap.tcl,$(GRADE_TOP_DIR)/grid/grid.odb,swapped.odb,,$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),place,flow/global_place.tcl,$(GRADE_TOP_DIR)/scan/swapped.odb,global.odb,,$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),scan,flow/scan_stitch.tcl,$(GRADE_TOP_DIR)/place/global.odb,stitched.odb,flow/scan_order_top.tcl,$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),place,flow/place_top.tcl,$(GRADE_TOP_DIR)/scan/stitched.odb,placed.odb,$(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(GRADE_TOP_DIR)/place/placed.odb,cts.odb,$(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),route,flow/global_route_top.tcl,$(GRADE_TOP_DIR)/cts/cts.odb,global.odb,$(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
+$(eval $(call grade_stage,$(TOP),route,flow/detailed_route_top.tcl,$(GRADE_TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl,$(GRADE_TOP_LAYOUT_SDC)))
+# the reset's entry timed and repaired on the routed top, then fill
+$(eval $(call grade_stage,$(TOP),reset,flow/eco_reset.tcl,$(GRADE_TOP_DIR)/route/routed.odb,routed.odb,$(GRADE_TOP_CHECKS)))
+$(eval $(call grade_stage,$(TOP),final,flow/finish_top.tcl,$(GRADE_TOP_DIR)/reset/routed.odb,final.odb,$(GRADE_TOP_CHECKS)))
 
 $(GRADE_TOP_DIR)/place/placed.def: $(GRADE_TOP_DIR)/place/placed.odb
 $(GRADE_TOP_DIR)/final/final.def: $(GRADE_TOP_DIR)/final/final.odb

@@ -87,6 +87,20 @@ set setup_margin 30
 set hold_margin 15
 set hold_trim_setup 50
 set hold_trim_keep 20
+# the reset ECO repairs the fall of rst_n to its registers with the margin of the other repairs
+set reset_setup_margin 30
+# and gives rst_n's run from its pin to the result synchronizer strong repeaters about 70 um apart,
+# and the synchronizer's output a repeater every 80 um to result registers over 50 um from it
+set reset_chain_cell BUFx16f_ASAP7_75t_SL
+set reset_chain_stages 3
+set reset_chain_step 80.0
+set reset_chain_reach 50.0
+# Each result register takes the reset at its D pin, through an AND of its own with the result
+# synchronizer's output: through the result logic the fall missed edge A by 20 to 40 ps at 1.125 GHz
+# with the synchronizer moved, and by 70 to 130 ps at 1.2 GHz, where the tag gates stand by their
+# data 180 um west of the bank
+set reset_gate_registers 1
+set reset_gate_cell AND2x2_ASAP7_75t_SL
 # functional ECO of the final revision: setup aimed for where the edit costs slack
 set eco_setup_margin 20
 # the patch is a hundred cells: area is cheap against period here

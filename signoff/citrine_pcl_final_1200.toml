@@ -47,4 +47,4 @@ reason = "scan flops and chains are added by the layout flow, after synthesis; t
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously at the pin, released through the two-flop synchronizer"
+reason = "released asynchronously at the pin, through each two-flop synchronizer; its fall is a timed input (func.sdc)"

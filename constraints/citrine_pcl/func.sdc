@@ -7,7 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # functional mode holds the scan enable low, so the flop muxes and SRAM enables act as in operation
 set_case_analysis 0 [get_ports scan_en]
-# functional mode keeps the reset synchronizer in use, so the internal reset comes from it alone
+# functional mode keeps the reset synchronizer in use, so the internal reset comes from it alone;
+# test_mode changes only while rst_n is low (interface document, Test mode), when the internal reset
+# is low on both sides of the change, so that no register takes the change itself
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
@@ -37,17 +39,20 @@ set_output_delay {*}$outside -max 355.552 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
 # rst_n
-# rst_n falls at least 700 ps before the first edge of a reset (edge A). The ingress valid must be
-# low from edge A, so the pin to the first synchronizer's clear pins (160 ps), its clear to output
-# (up to 20 ps over its clock to output) and the path to the ingress valid (520 ps) share those
-# 700 ps. The pin's run down the channel between engines 1 and 2 takes the larger share, since
-# the path to the ingress valid kept over 100 ps of its 540 on the earlier split. The result
-# valid must be low from edge A + 1, so the pin to the second synchronizer in the east column has
-# the 700 ps, and its output to the result valid one period less the same 20 ps.
-# The pin is asynchronous, so its delay counts from the clock port and not from the tree.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 700 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 160 -from [get_ports rst_n] -to [get_pins u_reset_sync.stage_*/RESETN]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 520 -from [get_cells u_reset_sync.stage_2*] -to [get_cells u_ingress.valid*]
-set_max_delay 868.88 -from [get_cells u_reset_sync_result.stage_2*] -to [get_cells u_egress.res_valid*]
+# rst_n's fall is a timed input, counted like the other ports from the mean clock arrival: it falls
+# between 0 and 100 ps after a rising edge of clk, edge A - 1 (interface document, Reset). Every
+# register that takes the reset through its D pin or a clock gate's enable takes it at edge A, the next
+# edge, and none at edge A - 1: the ingress valid and the top reset register behind u_reset_sync, the
+# result valid, the 47 result registers and their gate's enable behind u_reset_sync_result. Those
+# paths run through the synchronizers' clear pins and clear-to-output arcs, which the timer follows
+# only with preset and clear arcs on, so that setup is checked at edge A and hold at edge A - 1.
+set ::sta_preset_clear_arcs_enabled 1
+set_input_delay {*}$outside -fall -max 100 [get_ports rst_n]
+set_input_delay {*}$outside -fall -min 0 [get_ports rst_n]
+# rst_n's rise is the asynchronous release through each two-flop synchronizer: a clear pin's
+# recovery window may be hit at any edge, so the rise counts from the clock port, as an asynchronous
+# input does, and keeps a bound from the pin to the clear pins in place of the clock's, with no hold
+# check.
+set_input_delay -clock clk -rise 0 -add_delay [get_ports rst_n]
+set_max_delay -ignore_clock_latency 700 -rise_from [get_ports rst_n]
+set_false_path -hold -rise_from [get_ports rst_n]
