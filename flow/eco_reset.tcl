@@ -374,6 +374,7 @@ if {[llength $reset_gates]} {
     set gates_y [expr {$sum_y / [llength $far_gates]}]
     set stages [expr {max(1, int(([microns [expr {abs($gates_x - $sync_x) + abs($gates_y - $sync_y)}]]) / $reset_chain_step))}]
     set output_chain [repeater_chain $far_gates $sync_x $sync_y $gates_x $gates_y $stages]
+    set chain_nets [concat $chain_nets $output_chain]
     route_nets_on_layers $long_net_layers [lmap net $output_chain {get_nets [$net getName]}]
     puts "reset: [llength $far_gates] result registers' gates reached through $stages $reset_chain_cell"
   }
@@ -455,6 +456,20 @@ connect_supplies
 
 set result [edit_session_place]
 puts "reset: placed, globally routed: $result"
+# the chains keep their repeaters, as placed, through the repair: rst_n's pin net, its input
+# buffer and every chain net and repeater
+set chain_cells {}
+foreach net [concat [list [[$block findBTerm rst_n] getNet]] $chain_nets] {
+  $net setDoNotTouch 1
+  lappend held_nets $net
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    $driver setDoNotTouch 1
+    lappend held $driver
+    lappend chain_cells $driver
+  }
+}
+puts "reset: [llength $chain_cells] repeaters and [llength $chain_nets] nets of the chains held"
 repair_area_price $eco_area_per_period
 repair_timing -setup -setup_margin $reset_setup_margin -skip_pin_swap
 set result [edit_session_place]
