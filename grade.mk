@@ -182,3 +182,10 @@ signoff-engine-grade:
 signoff-top-grade:
 	$(MAKE) --no-print-directory grade-top grade-top-views LAYOUT_THREADS=8
 	signoff run signoff/$(GRADE_TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(GRADE_TOP)
+
+# where the reset ECO's cells sit in the grade top
+.PHONY: grade-top-reset-image
+grade-top-reset-image: $(GRADE_TOP_DIR)/final/final.def
+	@mkdir -p $(GRADE_TOP_DIR)/images
+	@$(PYTHON_EXE) scripts/eco_picture.py --def $(GRADE_TOP_DIR)/final/final.def --cells $(GRADE_TOP_DIR)/reset/reset_cells.txt \
+	  --macro-size 279.45 86.40 --out $(GRADE_TOP_DIR)/images/reset_placement.png

@@ -32,3 +32,10 @@ final-top-images: $(FINAL_TOP_DIR)/final/final.def
 	  || { tail -5 $(FINAL_TOP_DIR)/images.log; exit 1; }
 	@$(PYTHON_EXE) scripts/eco_picture.py --def $(FINAL_TOP_DIR)/final/final.def --cells $(FINAL_TOP_DIR)/final/eco_cells.txt \
 	  --macro-size 279.45 86.40 --out $(FINAL_TOP_DIR)/images/eco_placement.png
+
+# where the reset ECO's cells sit in the base top: its moved synchronizer, chains and gates
+.PHONY: top-reset-image
+top-reset-image: $(TOP_DIR)/final/final.def
+	@mkdir -p $(TOP_DIR)/images
+	@$(PYTHON_EXE) scripts/eco_picture.py --def $(TOP_DIR)/final/final.def --cells $(TOP_DIR)/reset/reset_cells.txt \
+	  --macro-size 279.45 86.40 --out $(TOP_DIR)/images/reset_placement.png

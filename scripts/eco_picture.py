@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Draw where an ECO's cells sit in a top: engines, the base cells and the ECO's cells.
 
-Reads a DEF's components, the engine's size and the ECO's record (lines 'added NAME' and
-'repair NAME'), and writes a PNG of the die: engine outlines, base cells in grey and the
+Reads a DEF's components, the engine's size and the ECO's record (lines 'added NAME',
+'repair NAME' and 'moved NAME'), and writes a PNG of the die: engine outlines, base cells in grey and the
 ECO's cells in red. Runs in the Python that has the klayout module.
 """
 import argparse
@@ -26,7 +26,7 @@ def main():
     eco = set()
     for line in open(args.cells):
         words = line.split()
-        if len(words) >= 2 and words[0] in ("added", "repair"):
+        if len(words) >= 2 and words[0] in ("added", "repair", "moved"):
             eco.add(words[1])
     if not eco:
         sys.exit("eco_picture: no ECO cells in the record")

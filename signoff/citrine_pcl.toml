@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow, after synthesis; the flow puts a share of the top's flops ahead of each engine chain, so an engine's first scan input comes from a top flop in the netlist and from scan_in in the RTL, and is unused while scan_en is 0"
 
+# rst_n is a timed input, its window from the mean clock arrival (interface document, Reset)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -39,20 +39,15 @@ set_output_delay {*}$outside -max 355.552 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
 # rst_n
-# rst_n's fall is a timed input, counted like the other ports from the mean clock arrival: it falls
-# between 0 and 100 ps after a rising edge of clk, edge A - 1 (interface document, Reset). Every
-# register that takes the reset through its D pin or a clock gate's enable takes it at edge A, the next
-# edge, and none at edge A - 1: the ingress valid and the top reset register behind u_reset_sync, the
-# result valid, the 47 result registers and their gate's enable behind u_reset_sync_result. Those
-# paths run through the synchronizers' clear pins and clear-to-output arcs, which the timer follows
-# only with preset and clear arcs on, so that setup is checked at edge A and hold at edge A - 1.
+# rst_n is a timed input, counted like the other ports from the mean clock arrival: it changes
+# between 0 and 100 ps after a rising edge of clk, edge A - 1 for a fall (interface document, Reset).
+# Every register that takes the fall through its D pin or a clock gate's enable takes it at edge A,
+# the next edge, and none at edge A - 1: the ingress valid and the top reset register behind
+# u_reset_sync, the result valid, the 47 result registers and their gate's enable behind
+# u_reset_sync_result. Those paths run through the synchronizers' clear pins and clear-to-output
+# arcs, which the timer follows only with preset and clear arcs on, so that setup is checked at edge A
+# and hold at edge A - 1. A rise inside the window meets the clear pins' recovery and removal; one
+# outside it is resolved by the two-flop synchronizers.
 set ::sta_preset_clear_arcs_enabled 1
-set_input_delay {*}$outside -fall -max 100 [get_ports rst_n]
-set_input_delay {*}$outside -fall -min 0 [get_ports rst_n]
-# rst_n's rise is the asynchronous release through each two-flop synchronizer: a clear pin's
-# recovery window may be hit at any edge, so the rise counts from the clock port, as an asynchronous
-# input does, and keeps a bound from the pin to the clear pins in place of the clock's, with no hold
-# check.
-set_input_delay -clock clk -rise 0 -add_delay [get_ports rst_n]
-set_max_delay -ignore_clock_latency 700 -rise_from [get_ports rst_n]
-set_false_path -hold -rise_from [get_ports rst_n]
+set_input_delay {*}$outside -max 100 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
