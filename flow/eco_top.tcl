@@ -375,6 +375,11 @@ puts "eco: placed, globally routed: $result"
 repair_design
 repair_area_price $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# A late capture clock takes hold from the changed registers' scan inputs: their hold buffers are
+# placed here, so that they are routed with the cones rather than in the rounds on routed wires.
+if {[llength $capture_buffers]} {
+  repair_timing -hold
+}
 set result [edit_session_place]
 puts "eco: repaired: $result"
 
