@@ -51,3 +51,7 @@ set merge_banks {
   u_merge.g_half[1]. {3 7} 3 0
   u_egress.res_ {3 7} -2 -190
 }
+# rst_n's rise 0 ps after the mean clock arrival reached the first synchronizer 1.4 ps inside its
+# removal limit at FF at the sign-off, where the reset ECO's own timing gave +3.3 ps: the ECO keeps
+# that removal 15 ps clear, as the other hold repairs
+set reset_hold_margin 15

@@ -472,6 +472,12 @@ foreach net [concat [list [[$block findBTerm rst_n] getNet]] $chain_nets] {
 puts "reset: [llength $chain_cells] repeaters and [llength $chain_nets] nets of the chains held"
 repair_area_price $eco_area_per_period
 repair_timing -setup -setup_margin $reset_setup_margin -skip_pin_swap
+# Where the layout names a margin (reset_hold_margin), rst_n's rise inside its window is also held
+# that far from the synchronizers' removal limit, before routing, so that the hold buffers are
+# routed with the rest
+if {[info exists reset_hold_margin]} {
+  repair_timing -hold -hold_margin $reset_hold_margin
+}
 set result [edit_session_place]
 puts "reset: repaired: $result"
 
