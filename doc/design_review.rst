@@ -128,7 +128,8 @@ the run records.
        falls: the wire across the die took 550 to 600 ps.
      - medium
      - A second synchronizer stands beside the result register, and
-       ``rst_n`` must fall 700 ps before the edge it is counted at.
+       ``rst_n`` had to fall 700 ps before the edge it is counted at; case
+       E1 replaces that bound with a timed window.
      - top placement run records, bench run ``reset``
    * - S4
      - With ``clk`` on the west edge, the top's clock tree reached 890 ps of
@@ -725,3 +726,40 @@ corrected for each (run 25).
      - The run record is written, both flat tools' figures are named, every
        class is in the table, and the power is given by kind and group.
      - run 25
+
+Reset's entry
+-------------
+
+A later reading of the reset against the interface found that the reset's
+entry was not tied to a clock edge (Reset, Reset's entry in the
+specification). The case was shown on the released layouts by the
+project's reset-entry check before any change (run 26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` clears both synchronizers' flops at once, and their outputs
+       fall without a clock edge into the D pins of the result valid, the
+       47 result registers, the ingress valid and the top reset register
+       and into the result bank's clock-gate enable. With a fall allowed at
+       any phase, some phase lands in their setup and hold window: a valid
+       result with a torn tag, index or action, or a metastable valid. The
+       constraints bounded only the pin to the clear pins, and the
+       synchronizer's clocked output to the valid registers, one period
+       late; on the released layouts the fall reached the result registers
+       up to 580 ps after edge A at 1.2 GHz.
+     - high
+     - ``rst_n``'s fall is a timed input (100 ps after the mean clock
+       arrival, 75 ps at 1.2 GHz), timed through the clears at both ends of
+       its window; ``test_mode`` changes only while ``rst_n`` is low. The
+       reset ECO moves the result synchronizer beside its gates and repairs
+       the paths; the result registers take the reset at their D pins. The interface and integration notes give the window.
+     - ``check-reset-entry`` on every top, its negative case on the
+       layout stages' constraints, and each top's whole sign-off (run 26)

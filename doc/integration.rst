@@ -61,18 +61,25 @@ Ports                      Dir  Max (ps) Min (ps) Meaning
 ``scan_*``, ``test_mode``  in   355.552  0        the same
 ``res_*``                  out  355      0        required before the next mean arrival
 ``scan_out``               out  355.552  0        the same
-``rst_n``                  in   700      none     from the clock port, asynchronous
+``rst_n``                  in   100      0        after the mean clock arrival (75 ps at
+                                                   1.2 GHz); its rise may also come at
+                                                   any time
 ========================== ==== ======== ======== ======================================
 
 These are the ``func`` budgets, unchanged since release 1.0. In ``shift``
 (100 MHz) every data input and output has 4,000 ps, with a minimum of 0.
-The header and result budgets are the customer's. ``rst_n`` must fall at
-least 700 ps before the edge at which a reset is counted, as the interface
-document's reset section states. On layout 59 the block meets these budgets
-with +39.5 ps of setup and +19.4 ps of hold at its own
-sign-off, and +30.5 ps and +15.1 ps timed flat with the
-engines (run 17). The final top gives +39.7 and +19.4 ps at
-its sign-off and +31.2 and +9.4 ps flat (run 18).
+The header and result budgets are the customer's. ``rst_n``'s fall is a
+timed input, as the interface document's reset section states: it must come
+from a register of ``clk`` and reach the pin within 100 ps (75 ps at
+1.2 GHz) of the mean clock arrival, and every register that takes the reset
+then takes it at the next edge. Its rise is the release: inside the same
+window it meets the synchronizers' recovery and removal, and at any other
+time the two-flop synchronizers resolve it. On the layout of release 1.4
+the block meets these budgets with +37.6 ps of setup and +19.4 ps of hold
+at its own sign-off, and +30.5 ps and +15.1 ps timed flat with the engines;
+the final top gives +37.2 and +19.4 ps at its sign-off and +43.0 and
++9.4 ps flat (run 26). The reset's entry is given under Reset and first
+accepted cycle.
 
 The block's own constraints find the register nearest the mean clock
 arrival with the sign-off's Tcl at run time. The hand-off constraints name
@@ -105,15 +112,24 @@ revisions.
 Reset and first accepted cycle
 ------------------------------
 
-``rst_n`` is asserted asynchronously and must stay low across at least two
-rising edges of ``clk``. Counting edge 0 as the first edge that samples
-``rst_n`` high, headers at edges 0 to 5 are dropped with no result, a header
-at edge 6 may be dropped, and every header from edge 7 on is taken. The
-interface document gives the rest, including which results in flight are
-lost. Of the 700 ps budget, 160 ps take ``rst_n`` from its pin to the first
-synchronizer in the middle of the spine and 520 ps carry its output to the
-ingress valid at the west end; the second synchronizer beside the result
-register takes ``rst_n`` 566 um east within the whole budget.
+``rst_n`` falls inside its budget (Timing budgets) and must stay low across
+at least two rising edges of ``clk``; its rise is released asynchronously.
+Counting edge 0 as the first edge that samples ``rst_n`` high, headers at
+edges 0 to 5 are dropped with no result, a header at edge 6 may be dropped,
+and every header from edge 7 on is taken. The interface document gives the
+rest, including which results in flight are lost.
+
+From the ``rst_n`` pin the fall runs through each synchronizer's clear pins
+and clear-to-output arc to the registers that take it through their D pins
+or a clock gate's enable: the ingress valid and the top reset register
+behind the first synchronizer, in the middle of the spine, and the result
+valid, the 47 result registers and their clock gate's enable behind the
+second, which stands beside the result logic. Each is timed for setup at
+the edge after the fall's window and for hold at the edge that the window
+counts from, so that every result bit takes the reset at the same edge
+(``make checks``, ``check-reset-entry``). On the layouts of release 1.4 the fall meets edge A by
++29.3 ps or more and edge A - 1 by +117.4 ps or more on every top (run 26;
+the specification gives each top's figures under Reset's entry).
 
 Scan and test mode
 ------------------
@@ -122,9 +138,10 @@ The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,437
 to 1,440 flops each (base, layout 59), each made of four engine chains and
 a share of the top's flops. ``scan_en`` high shifts them and holds every
 SRAM chip enable low. ``test_mode`` high makes the internal reset follow
-``rst_n`` and holds the reset synchronizers clear, so leaving test mode
-always passes through a full reset. The configuration is lost after any
-scan session. The project's scan check shifts every chain and leaves test
+``rst_n`` and holds the reset synchronizers clear; ``test_mode`` may change
+only while ``rst_n`` is low, as the interface document's test mode section
+states, so that leaving test mode ends with ``rst_n``'s release. The
+configuration is lost after any scan session. The project's scan check shifts every chain and leaves test
 mode with a reset (``check-scan-top``, run 17).
 
 Supply
@@ -153,9 +170,9 @@ for each 256x128, and add to at most 3%.
 Power
 -----
 
-The power figures are those of each level's whole sign-off in run 24, the
-clean build of commit 03ae4bd, whose six layouts are byte for byte those of
-release 1.2.1, and in run 25 for the final revision at 1.2 GHz. The sign-off analyses the signed-off netlist with its TT
+The power figures are those of each level's whole sign-off in run 26, on
+the layouts of release 1.4; the engines' layouts are byte for byte those
+of runs 24 and 25 and give the same figures. The sign-off analyses the signed-off netlist with its TT
 parasitics on the run test=workload, in mode func at corner TT, as its
 report states. Every pin's activity comes from that testbench run on the
 same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
@@ -178,14 +195,14 @@ total           137.68           137.95               146.93              147.17
 =============== ================ ===================== ==================== ==========================
 Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200`` ``citrine_pcl_final_1200``
 =============== ================ ===================== ==================== ==========================
-internal        11.10            11.22                 13.62                13.79
+internal        11.11            11.24                 13.64                13.80
 switching       9.92             10.08                 13.10                13.44
-leakage         0.094            0.094                 0.135                0.134
+leakage         0.095            0.095                 0.135                0.134
 clock           3.00             3.01                  3.83                 3.84
 sequential      4.52             4.55                  4.81                 4.83
-combinational   13.60            13.83                 18.22                18.69
+combinational   13.61            13.85                 18.24                18.70
 macro           1,101.46         1,103.61              1,175.46             1,177.35
-total           1,122.57         1,125.00              1,202.32             1,204.71
+total           1,122.59         1,125.02              1,202.33             1,204.73
 =============== ================ ===================== ==================== ==========================
 
 Internal, switching and leakage power are the timer's figures from the
@@ -206,12 +223,12 @@ sequential and combinational groups cover the top's own cells alone.
 
 Nearly all of the block's leakage is in the engines' SRAMs. An engine leaks
 2.21 mW, of which its SRAMs account for 2.19 mW in the sign-off's
-per-instance table. The base and final tops' own cells leak 0.094 mW, with
-23.6% and 23.8% SLVT cells (runs 17 and 18). The 1.2 GHz top has 28.7% SLVT
-cells (run 22) and leaks 0.135 mW, which is 0.011% of its 1,202.3 mW total
+per-instance table. The base and final tops' own cells leak 0.095 mW, with
+23.8% and 24.1% SLVT cells. The 1.2 GHz top has 28.8% SLVT cells and leaks
+0.135 mW, which is 0.011% of its 1,202.3 mW total
 and 0.5% of the 26.9 mW of its own cells. With its eight engines the
-1.2 GHz block leaks 17.8 mW. The final top at 1.2 GHz has 29.0% SLVT cells
-and leaks 0.134 mW (run 25).
+1.2 GHz block leaks 17.8 mW. The final top at 1.2 GHz has 29.1% SLVT cells
+and leaks 0.134 mW (run 26 for all four tops).
 
 The SRAMs have a typical view only, and their power is what that view and
 the analysis power above give, so every figure in this section is an
@@ -253,8 +270,8 @@ level's ``func`` constraints without the ``set_driving_cell`` lines, so
 that no view takes another corner's delays and no arc counts the clock
 port's driver. The block's views are timed through the engines' own views,
 and are meant for placing the block in the chip and for timing the chip's
-paths to its ports; the block's own sign-off and flat timing (run 17, and
-run 18 for the final) are the reference for its inside.
+paths to its ports; the block's own sign-off and flat timing (run 26) are
+the reference for its inside.
 
 1.2 GHz speed grade
 -------------------

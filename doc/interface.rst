@@ -13,7 +13,8 @@ one address or resource.
 Top ports
 ---------
 
-All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
+All ports are synchronous to the rising edge of ``clk``, and so is the fall
+of ``rst_n``; its rise is asynchronous.
 There is no back-pressure: every header with ``hdr_valid`` high is taken,
 except during and just after a reset.
 
@@ -21,7 +22,7 @@ except during and just after a reset.
 Port            Dir   Width Meaning
 =============== ===== ===== ==========================================================
 ``clk``         in    1     lookup clock, 1.125 GHz (1.2 GHz in the speed grade)
-``rst_n``       in    1     reset, active low, asserted asynchronously
+``rst_n``       in    1     reset, active low: falls synchronously, rises asynchronously
 ``hdr_valid``   in    1     a packet is present in this cycle
 ``hdr_type``    in    1     0 lookup, 1 configuration
 ``hdr_profile`` in    3     key profile of a lookup, ignored for configuration
@@ -267,18 +268,22 @@ two slots of one bucket at equal priority  the lower slot wins
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer, then passed through three register stages to the engines. The
-minimum reset length is two cycles of ``clk`` (``rst_n`` low across at least
-two rising edges). A shorter pulse also resets the whole block, but is not
-specified.
+``rst_n`` falls synchronously to ``clk`` and is released asynchronously
+through a two-flop synchronizer, then passed through three register stages
+to the engines. The minimum reset length is two cycles of ``clk`` (``rst_n``
+low across at least two rising edges). A shorter pulse also resets the whole
+block, but is not specified.
 
-Let edge A be the first rising edge after ``rst_n`` falls. ``rst_n`` must fall
-at least 700 ps before edge A, because it crosses the die to the result
-register. If it falls later, the result outputs may act as if edge A were
-one edge later. A result due at edge A or before is delivered. Every result due after edge A is lost, and
-``res_valid`` is low from edge A + 1 until the first result of a packet
-accepted after the reset. Headers are not accepted while ``rst_n`` is low.
+``rst_n`` must fall between 0 and 100 ps after a rising edge of ``clk``
+at 1.125 GHz, and between 0 and 75 ps after it at 1.2 GHz, counted from
+the clock's mean arrival at the block's registers as the other ports'
+budgets are (integration notes, Timing budgets). Let edge A be the first
+rising edge after ``rst_n`` falls. A result due at edge A or before is
+delivered. Every result due after edge A is lost, and ``res_valid`` is low
+from edge A + 1 until the first result of a packet accepted after the
+reset. Headers are not accepted while ``rst_n`` is low. Every result output
+takes the reset at the same edge, so a result is delivered whole or not at
+all.
 
 Let edge 0 be the first rising edge that samples ``rst_n`` high. Headers
 sampled at edges 0 to 5 are dropped with no result. A header at edge 6 is
@@ -297,11 +302,11 @@ Test mode
 ---------
 
 While ``test_mode`` is high, the internal reset follows ``rst_n`` directly
-and the synchronizer is held in reset. Leaving test mode therefore releases
-the synchronizer as above, and the first header is accepted 6 or 7 edges
-after ``test_mode`` falls with ``rst_n`` high. The configuration is lost
-after any scan session. ``scan_en`` holds every SRAM chip enable low, so
-shifting writes no memory. There are 16 scan chains, chain *k* running from
+and the synchronizer is held in reset. ``test_mode`` may rise or fall only
+while ``rst_n`` is low, so that the internal reset is low on both sides of
+the change; leaving test mode then ends with ``rst_n``'s release, as above.
+The configuration is lost after any scan session. ``scan_en`` holds every
+SRAM chip enable low, so shifting writes no memory. There are 16 scan chains, chain *k* running from
 ``scan_in[k]`` to ``scan_out[k]``. In the RTL the chains are left open
 and ``scan_out`` is 0.
 

@@ -87,19 +87,88 @@ select-to-pin net stays out of hold repair.
 Reset
 -----
 
-``rst_n`` clears the two flops of ``pcl_reset_sync`` asynchronously and is
-released through them. The synchronized reset is then registered three
-times: once for the top logic, twice more on the spine to the engines, whose
-``rst_n`` is synchronous. The ingress valid takes the synchronized reset
-directly, so that no header is taken from the first edge after ``rst_n``
-falls. The result valid must be cleared at that same edge at the east edge
-of the die, which is too far from the west column for one cycle, so a
-second ``pcl_reset_sync`` beside the result register clears it. A fourth register after the engines' reset
-enables the ingress, so that no header is taken while any stage behind it is
-in reset. The resulting timing is given in the interface document.
+``rst_n`` clears the two flops of ``pcl_reset_sync`` through their clear
+pins and is released through them. The synchronized reset is then
+registered three times: once for the top logic, twice more on the spine to
+the engines, whose ``rst_n`` is synchronous. The ingress valid takes the
+synchronized reset directly, so that no header is taken from the first edge
+after ``rst_n`` falls. The result valid and the result registers must be
+cleared at that same edge, far east of the first synchronizer, so a second
+``pcl_reset_sync`` beside the result logic clears them. A fourth register
+after the engines' reset enables the ingress, so that no header is taken
+while any stage behind it is in reset. The resulting timing is given in the
+interface document.
+
+Both synchronizers' outputs fall without a clock edge when ``rst_n`` falls,
+and reach those registers and the result bank's clock-gate enable through
+logic. So ``rst_n``'s fall is a timed input: it falls within 100 ps of the
+mean clock arrival after a rising edge (75 ps at 1.2 GHz), and every path
+from the pin through the clears to those registers meets setup at the next
+edge and hold at that edge (Reset's entry, below). ``test_mode`` changes only
+while ``rst_n`` is low, so that the synchronizers' outputs, low on both sides
+of the change, do not fall with it. ``rst_n``'s rise stays asynchronous.
 
 Only valid bits, control state, the root registers, the profile table and
 the record of the last low half are reset. Data registers and SRAMs are not.
+
+Reset's entry
+~~~~~~~~~~~~~
+
+The fall of ``rst_n`` reaches the D pins of the ingress valid and the top
+reset register through the first synchronizer, and those of the result
+valid and the 47 result registers and the enable of their clock gate
+through the second, each through the flops' clear pins and clear-to-output
+arcs and then through logic. The functional constraints make the fall an
+input timed from the mean clock arrival, at most 100 ps after a rising edge
+(75 ps at 1.2 GHz), with the timer following preset and clear arcs, so that
+each of these paths is checked for setup at the next edge (edge A) and for
+hold at the edge that the window counts from (edge A - 1). The rise has the
+same window, in which it meets the clear pins' recovery and removal; a rise
+at any other time is the asynchronous release, which the two-flop
+synchronizers resolve. No path-delay bound or false path is left on
+``rst_n``.
+
+The layout stages up to detailed routing read the constraints that the
+released layouts were built with (``layout.sdc`` of each top), which bound
+the fall only to the clear pins. There the second synchronizer's flops
+stand in the east column while its clear gate and its output gate stand
+among the result logic, so that the fall crossed the east of the die twice
+and missed edge A by up to 507 ps at 1.125 GHz and 580 ps at 1.2 GHz on the
+released layouts (run 26). The reset ECO (``flow/eco_reset.tcl``) follows
+detailed routing on each top. It moves the second synchronizer's flops,
+their ties and the gate between them to its clear gate, on the nearest
+ungated leaf of the clock tree; takes out the repeaters that the move makes
+local, and those on ``rst_n``; gives ``rst_n`` three strong repeaters from
+its input buffer to the synchronizer's gates; and repairs the setup of the
+cells on the reset's paths with every other cell and wire held. It also
+gives each result register an AND of its D value with the synchronizer's
+output, beside the register, and ties to 1 the synchronizer's input of each
+gate in the result logic whose cone reaches only those registers. Every
+result register's value is 0 without a result, so each register's input is
+the same function, which the sign-off's equivalence proves, and the fall
+reaches the bank through one gate in place of the result logic: through
+that logic it missed edge A by 20 to 40 ps at 1.125 GHz with the
+synchronizer moved, and by 70 to 130 ps at 1.2 GHz, where the tag gates
+stand by their data 180 um west of the bank. At 1.2 GHz the ECO also
+repairs hold with a margin of 15 ps, since a rise at the start of the
+window reached the first synchronizer 1.4 ps inside its removal limit at
+FF at the sign-off of a layout made without it (run 26). The final tops
+are made from these layouts and keep the change.
+
+The worst of the five groups (result valid, result registers, gate enable,
+ingress valid, top reset register) in ``check-reset-entry``, on each top's
+sign-off netlist and parasitics (run 26; the released layouts timed with
+the same constraints):
+
+========================== ================ ================ ==================
+Top                        Released layout, Release 1.4,     Release 1.4,
+                           setup at edge A  setup at edge A  hold at edge A - 1
+========================== ================ ================ ==================
+``citrine_pcl``            -506.8 ps        +37.0 ps         +181.9 ps
+``citrine_pcl_final``      -507.2 ps        +37.3 ps         +181.9 ps
+``citrine_pcl_1200``       -579.3 ps        +29.3 ps         +117.4 ps
+``citrine_pcl_final_1200`` -580.0 ps        +29.3 ps         +117.6 ps
+========================== ================ ================ ==================
 
 Clock gating and test
 ---------------------
@@ -242,8 +311,9 @@ engines 1 and 2, run down it as wires, and the first reset synchronizer
 stands at its mouth in the middle of the spine. From the west edge the
 clock tree reached 600 to 890 ps of insertion, against 361 to 631 ps from
 the middle, and the synchronized reset could not reach both ends of the
-spine within a cycle. The second synchronizer stands beside the result
-register in the east column.
+spine within a cycle. The layout stages put the second synchronizer's flops
+beside the result register in the east column; the reset ECO moves them to
+its clear and output gates among the result logic (Reset's entry).
 
 Top outline
 ~~~~~~~~~~~
@@ -536,14 +606,14 @@ Item                                         1.125 GHz       1.2 GHz
 ============================================ =============== ===============
 period (func)                                888.88 ps       833.33 ps
 SRAM address pins (``set_max_delay``)        738.88 ps       683.33 ps
-reset synchronizer to result valid           868.88 ps       813.33 ps
+``rst_n``'s fall after the mean arrival      100 ps          75 ps
 test ports, 40% of the period                355.552 ps      333.332 ps
 port registers, 5% of the period             44.4 ps         41.7 ps
 SRAM analysis power, 256x64 and 256x128      3.0 and 5.0 mW  3.2 and 5.34 mW
 ============================================ =============== ===============
 
 The header input delay (400 ps), the result output delay (355 ps), the
-uncertainties, the reset's 700 ps split, SLVT at most 35%, and the drop
+uncertainties, SLVT at most 35%, and the drop
 budgets of 0.5% in an engine and 2.5% in the top are unchanged. The shift
 mode is unchanged, so both grade levels use the base constraints of that
 mode.
@@ -576,13 +646,10 @@ The last three rows are flat too; on run 20's layout, with the result
 registers at their pins, the second synchronizer kept +582.6 ps and the
 test outputs +58.2 ps at the sign-off. The thinnest class on layout 88 is
 the reset pin to the first synchronizer, which keeps +10.7 ps of its
-160 ps bound, so flat setup meets the 10 ps asked by 0.6 ps. The reset keeps its
-split of the 700 ps by which ``rst_n`` falls before the first edge of a
-reset: 160 ps from the pin to the first synchronizer and 520 ps from its
-output to the ingress valid. The result valid's bound from the second
-synchronizer becomes one period less 20 ps, 813.33 ps. At 1.2 GHz the
-700 ps leave 133 ps of the cycle before, against 189 ps at 1.125 GHz, in
-which ``rst_n`` may fall for a reset to start at that edge.
+160 ps bound, so flat setup meets the 10 ps asked by 0.6 ps. These classes
+are those of the layout stages' constraints, in which the reset is bounded
+only from its pin to the synchronizers' clear pins; the reset's fall is
+timed to its registers since release 1.4 (Reset's entry).
 
 The gains come from these changes, each given below: the engine is
 synthesized and repaired for the new period (the leaf compare and the

@@ -34,10 +34,14 @@ and buckets share, so that trees grow deep and a write that reaches a wrong
 target meets a live word. Rules are drawn around a few flows so that lookups
 hit, and every ignored field of a packet carries random bits.
 
-A reset follows the interface document. In three resets of four ``rst_n``
-falls at least 700 ps ahead of edge A, and results due after edge A are
-removed from the expected ones. In the others it falls later, and the result
-due at edge A + 1 may come or not. Headers from edge A to edge 5 after the
+A reset follows the interface document of release 1.3. In three resets of
+four ``rst_n`` falls at least 700 ps ahead of edge A, and results due after
+edge A are removed from the expected ones. In the others it falls later, and
+the result due at edge A + 1 may come or not. The interface now allows a
+fall only within 100 ps of an edge (75 ps at 1.2 GHz), which the bench,
+locked for this change, does not drive; the RTL has no delays, so every fall
+in a cycle gives the outcome that the window gives, and the window itself is
+held by the timing (``check-reset-entry`` and each top's sign-off). Headers from edge A to edge 5 after the
 release must give no result, a lookup at edge 6 may give its result or none,
 and every header from edge 7 on must be taken. No SRAM write is sent within
 24 cycles before a reset, because whether such a write lands is not defined.
@@ -164,8 +168,10 @@ sign-off (run 09). The workload run measures
 Scan shift and a reset pulse shorter than two cycles are not exercised by
 the bench, and neither is a configuration write in flight at a reset. Test
 mode is entered with ``rst_n`` high and left during a reset, never released
-on its own. The RTL has no delays, so the header at edge 6 is always taken
-and a late fall of ``rst_n`` never delays the result side. The checks allow
+on its own; since release 1.4 the interface lets ``test_mode`` change only
+while ``rst_n`` is low, so the bench's entry is outside that rule, and the
+bench, locked for the change, keeps it. The RTL has no delays, so the header at edge 6 is always taken
+and a fall of ``rst_n`` late in a cycle never delays the result side. The checks allow
 both outcomes, but only one of each is seen.
 
 Final revision

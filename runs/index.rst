@@ -37,6 +37,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
      1.2GHz
 25   top final   sign-off OPEN  +13.7     0          +8.8      0         0     3,696.1 (a)   r25_final_grade
      1.2GHz
+26   top, final  sign-off OPEN  +37.6     0          +19.4     0         0     3,353.4 (a)   r26_reset_entry
+     (1.125GHz)                 +37.2     0          +19.4     0         0     3,370.8 (a)
+26   top, final  sign-off OPEN  +14.1     0          +11.3     0         0     3,678.1 (a)   r26_reset_entry
+     1.2GHz                     +13.8     0          +8.7      0         0     3,699.0 (a)
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -49,7 +53,9 @@ a trial of the grade's top, layout 88 with the placer's other seed
 (layout 101), with the sign-off's timing group alone; its other trials
 stopped at global route or, two of them, at routing, and no layout
 changed. Run 25 is the final revision at 1.2 GHz: its engine, and its top,
-the decoder's ECO on layout 88, whose trials are in its record. Area of run 01 is the standard-cell area after synthesis, and (a)
+the decoder's ECO on layout 88, whose trials are in its record. Run 26 is
+the reset ECO on every top's routed layout, with the final tops' ECOs made
+again on them; each row gives the top and then the final top. Area of run 01 is the standard-cell area after synthesis, and (a)
 marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
@@ -66,4 +72,6 @@ Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 ``final_top.png`` and ``final_top_eco_cells.png`` (run 15),
 ``top_compact.png`` and ``top_compact_congestion.png`` (run 17),
 ``top_grade.png`` (run 22, layout 88), ``top_final_grade_eco_cells.png``
-(run 25, where the final top's ECO cells stand at 1.2 GHz).
+(run 25, where the final top's ECO cells stand at 1.2 GHz),
+``top_reset_eco_cells.png`` and ``top_grade_reset_eco_cells.png`` (run 26,
+where the reset ECO's cells stand in the base and grade tops).

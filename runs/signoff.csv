@@ -1,64 +1,60 @@
 name,figure,value
 citrine_pcl,bench_latency_cycles,24
 citrine_pcl,bench_lookups_per_kcycle,1000
-citrine_pcl,cell_area_um2,3347.42
+citrine_pcl,cell_area_um2,3353.41
 citrine_pcl,core_area_um2,222035
 citrine_pcl,die_area_um2,222035
-citrine_pcl,excepted_endpoints,18
-citrine_pcl,exceptions,9
+citrine_pcl,excepted_endpoints,0
+citrine_pcl,exceptions,4
 citrine_pcl,hold_slack_ns,0.019415
-citrine_pcl,max_delays_ns,2.24888
 citrine_pcl,period_ns,0.88888
-citrine_pcl,power_mw,1122.57
-citrine_pcl,setup_slack_ns,0.039544
+citrine_pcl,power_mw,1122.59
+citrine_pcl,setup_slack_ns,0.037579
 citrine_pcl,synth_cells,8918
-citrine_pcl,timed_endpoints,15679
-citrine_pcl,wire_length_um,419823
+citrine_pcl,timed_endpoints,15676
+citrine_pcl,wire_length_um,419616
 citrine_pcl_1200,bench_latency_cycles,24
 citrine_pcl_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_1200,cell_area_um2,3675.15
+citrine_pcl_1200,cell_area_um2,3678.11
 citrine_pcl_1200,core_area_um2,222035
 citrine_pcl_1200,die_area_um2,222035
-citrine_pcl_1200,excepted_endpoints,18
-citrine_pcl_1200,exceptions,9
-citrine_pcl_1200,hold_slack_ns,0.011313
-citrine_pcl_1200,max_delays_ns,2.19333
+citrine_pcl_1200,excepted_endpoints,0
+citrine_pcl_1200,exceptions,4
+citrine_pcl_1200,hold_slack_ns,0.011314
 citrine_pcl_1200,period_ns,0.83333
-citrine_pcl_1200,power_mw,1202.32
-citrine_pcl_1200,setup_slack_ns,0.01405
+citrine_pcl_1200,power_mw,1202.33
+citrine_pcl_1200,setup_slack_ns,0.014053
 citrine_pcl_1200,synth_cells,8948
-citrine_pcl_1200,timed_endpoints,15679
-citrine_pcl_1200,wire_length_um,528944
+citrine_pcl_1200,timed_endpoints,15676
+citrine_pcl_1200,wire_length_um,528595
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
-citrine_pcl_final,cell_area_um2,3363.49
+citrine_pcl_final,cell_area_um2,3370.76
 citrine_pcl_final,core_area_um2,222035
 citrine_pcl_final,die_area_um2,222035
-citrine_pcl_final,excepted_endpoints,18
-citrine_pcl_final,exceptions,9
-citrine_pcl_final,hold_slack_ns,0.019445
-citrine_pcl_final,max_delays_ns,2.24888
+citrine_pcl_final,excepted_endpoints,0
+citrine_pcl_final,exceptions,4
+citrine_pcl_final,hold_slack_ns,0.019428
 citrine_pcl_final,period_ns,0.88888
-citrine_pcl_final,power_mw,1125
-citrine_pcl_final,setup_slack_ns,0.03969
-citrine_pcl_final,synth_cells,8932
-citrine_pcl_final,timed_endpoints,15679
-citrine_pcl_final,wire_length_um,423791
+citrine_pcl_final,power_mw,1125.02
+citrine_pcl_final,setup_slack_ns,0.037218
+citrine_pcl_final,synth_cells,8918
+citrine_pcl_final,timed_endpoints,15676
+citrine_pcl_final,wire_length_um,423642
 citrine_pcl_final_1200,bench_latency_cycles,24
 citrine_pcl_final_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_final_1200,cell_area_um2,3696.07
+citrine_pcl_final_1200,cell_area_um2,3699.02
 citrine_pcl_final_1200,core_area_um2,222035
 citrine_pcl_final_1200,die_area_um2,222035
-citrine_pcl_final_1200,excepted_endpoints,18
-citrine_pcl_final_1200,exceptions,9
-citrine_pcl_final_1200,hold_slack_ns,0.008779
-citrine_pcl_final_1200,max_delays_ns,2.19333
+citrine_pcl_final_1200,excepted_endpoints,0
+citrine_pcl_final_1200,exceptions,4
+citrine_pcl_final_1200,hold_slack_ns,0.008702
 citrine_pcl_final_1200,period_ns,0.83333
-citrine_pcl_final_1200,power_mw,1204.71
-citrine_pcl_final_1200,setup_slack_ns,0.013703
-citrine_pcl_final_1200,synth_cells,9290
-citrine_pcl_final_1200,timed_endpoints,15679
-citrine_pcl_final_1200,wire_length_um,532675
+citrine_pcl_final_1200,power_mw,1204.73
+citrine_pcl_final_1200,setup_slack_ns,0.013766
+citrine_pcl_final_1200,synth_cells,9255
+citrine_pcl_final_1200,timed_endpoints,15676
+citrine_pcl_final_1200,wire_length_um,532826
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1762.55
