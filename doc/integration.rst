@@ -140,8 +140,9 @@ a share of the top's flops. ``scan_en`` high shifts them and holds every
 SRAM chip enable low. ``test_mode`` high makes the internal reset follow
 ``rst_n`` and holds the reset synchronizers clear; ``test_mode`` may change
 only while ``rst_n`` is low, as the interface document's test mode section
-states, so that leaving test mode ends with ``rst_n``'s release. The
-configuration is lost after any scan session. The project's scan check shifts every chain and leaves test
+states, so that leaving test mode ends with ``rst_n``'s release. What a
+scan session loses and keeps is given there too. The project's scan check
+shifts every chain and leaves test
 mode with a reset (``check-scan-top``, run 17).
 
 Supply

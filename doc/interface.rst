@@ -117,11 +117,12 @@ The walk starts at the root. A node is acted on by its format:
   written by a configuration packet, so it can only be met in an SRAM word
   that was never written.
 
-Node SRAM contents are undefined at power-up and are kept through a reset.
+Node and leaf SRAM contents are undefined at power-up and are kept through
+a reset.
 The root register is reset to 0 (empty), so after reset every engine misses
-until its root is written. A walk that reaches a node word that was never
-written gives an undefined result for that engine, but still exactly one
-result for the packet.
+until its root is written. A walk that reaches a node word or a rule slot
+that was never written gives an undefined result for that engine, but still
+exactly one result for the packet.
 
 Rule word
 ---------
@@ -145,7 +146,7 @@ Bits         Content
 [143:128]    destination port high bound
 [151:144]    protocol value
 [159:152]    protocol mask
-[175:160]    priority, higher wins
+[175:160]    priority, unsigned, higher wins
 [191:176]    action
 [192]        valid
 [255:193]    ignored
@@ -291,8 +292,11 @@ accepted if the synchronizer resolved the release at edge 0, and may be
 dropped with no result if ``rst_n`` rose inside the synchronizer's recovery
 window. Every header from edge 7 on is accepted.
 
-A configuration packet sampled in the 24 cycles up to edge A gets no
-acknowledgement, and its write may or may not take effect.
+A configuration packet sampled at edges A - 23 to A - 1 gets no
+acknowledgement, and its write may or may not take effect. If it does, it
+takes effect before the first header accepted after the reset. The profile
+table, the roots and the record are clear after a reset, whatever was in
+flight.
 
 A reset clears the profile table, every engine's root register, the record
 of the last low half, and every valid bit. SRAM contents, and the low half
@@ -304,9 +308,16 @@ Test mode
 While ``test_mode`` is high, the internal reset follows ``rst_n`` directly
 and the synchronizer is held in reset. ``test_mode`` may rise or fall only
 while ``rst_n`` is low, so that the internal reset is low on both sides of
-the change; leaving test mode then ends with ``rst_n``'s release, as above.
-The configuration is lost after any scan session. ``scan_en`` holds every
-SRAM chip enable low, so shifting writes no memory. There are 16 scan chains, chain *k* running from
+the change; leaving test mode then ends with ``rst_n``'s release, as above,
+and edge 0 is the first rising edge that samples ``rst_n`` high after
+``test_mode`` has fallen. With ``test_mode`` high and ``scan_en`` low the
+block works as in functional mode, with its reset taken from ``rst_n``
+directly. While ``scan_en`` is high, headers may be lost and the result
+outputs are free. ``scan_en`` holds every SRAM chip enable low, so shifting
+writes no memory. A scan session loses the profile table, the roots and
+the record of the last low half. Node and rule words are kept only if
+``scan_en`` is high in every cycle in which ``test_mode`` is high. There
+are 16 scan chains, chain *k* running from
 ``scan_in[k]`` to ``scan_out[k]``. In the RTL the chains are left open
 and ``scan_out`` is 0.
 
