@@ -314,7 +314,9 @@ and edge 0 is the first rising edge that samples ``rst_n`` high after
 block works as in functional mode, with its reset taken from ``rst_n``
 directly. While ``scan_en`` is high, headers may be lost and the result
 outputs are free. ``scan_en`` holds every SRAM chip enable low, so shifting
-writes no memory. A scan session loses the profile table, the roots and
+writes no memory. After any cycle with ``scan_en`` high the engines write no
+SRAM until the block has taken a reset, so a node or rule write in flight
+when a scan session begins is lost whole. A scan session loses the profile table, the roots and
 the record of the last low half. Node and rule words are kept only if
 ``scan_en`` is high in every cycle in which ``test_mode`` is high. There
 are 16 scan chains, chain *k* running from

@@ -179,10 +179,21 @@ kit's ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable. The key
 banks carry configuration words too, so they are enabled by a lookup or a
 configuration write in the stage before.
 
-Every flip-flop is a scan flop except the two synchronizer flops. While
-``test_mode`` is high, the internal reset follows ``rst_n`` and the
-synchronizer is held clear. ``scan_en`` forces every SRAM's chip enable low
-in the SRAM wrappers. Each engine has 8 chains, balanced within one flop. The
+Every flip-flop is a scan flop except the synchronizer flops and each
+engine's two write-permit flops. While ``test_mode`` is high, the internal
+reset follows ``rst_n`` and the synchronizer is held clear. ``scan_en``
+forces every SRAM's chip enable low in the SRAM wrappers.
+
+While ``scan_en`` is high the pipeline registers load or shift whatever
+reaches them, and an engine takes a reset three edges after the top does,
+so a write in flight could reach its SRAM with a word that shifting left
+behind. Each engine therefore passes its SRAM writes through a write
+permit. An edge with ``scan_en`` high clears it, and it is set again at the
+second of two successive edges that sample the engine's reset low. By then
+every valid bit in the engine is clear and the top's column registers
+carry no write, because ``rst_n`` is low when shifting ends and the top
+reset register takes it at the next edge. The permit's flops stay out of the chains, so
+that shifting can never set them. Each engine has 8 chains, balanced within one flop. The
 top has 16 chains, balanced within 5%. Chain *k* (column *c* = *k* / 4,
 *j* = *k* mod 4) starts at ``scan_in[k]`` on the west edge, passes a share of
 the top's own flops, then engine *c* chains 2\ *j* and 2\ *j* + 1, then engine

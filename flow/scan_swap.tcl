@@ -8,9 +8,13 @@ if {$scan_enable eq "NULL"} {
   error "scan: no scan_en net"
 }
 set swapped 0
+# the engine's sram write permit stays plain, so that shifting cannot set it
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QN(x[0-9])_ASAP7_75t_(.+)$} $name -> edge drive vt]} {
+    continue
+  }
+  if {[string match {write_permit*} [$inst getName]]} {
     continue
   }
   set twin [[ord::get_db] findMaster "SDF${edge}${drive}_ASAP7_75t_${vt}"]
@@ -46,7 +50,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# what stays plain must be a flop without a twin, such as a synchronizer stage
+# what stays plain must be a flop without a twin, such as a synchronizer stage, or the write permit
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -57,6 +57,26 @@ module pcl_engine
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // sram write permit
+  // Registers that scan_en loaded or shifted may carry a write until the engine takes its reset,
+  // three edges after the block does. After an edge with scan_en high no SRAM is written until rst_n
+  // has been sampled low at two successive edges. Both flops stay out of the scan chains.
+  logic                 write_permit;
+  logic                 write_permit_reset;
+  logic [NODE_LEVELS:0] pin_write_permitted;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      write_permit_reset <= 1'b0;
+      write_permit <= 1'b0;
+    end else begin
+      write_permit_reset <= ~rst_n;
+      write_permit <= write_permit | (write_permit_reset & ~rst_n);
+    end
+  end
+
+  assign pin_write_permitted = pin_write & {(NODE_LEVELS + 1){write_permit}};
+
   // input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +135,7 @@ module pcl_engine
       .rst_n          (rst_n),
       .scan_en        (scan_en),
       .sram_read      (pin_read[level-1]),
-      .sram_write     (pin_write[level-1]),
+      .sram_write     (pin_write_permitted[level-1]),
       .sram_addr      (pin_addr[level-1]),
       .sram_word      (pin_word[level-1][NODE_BITS-1:0]),
       .lookup_in      (stage_lookup[level-1]),
@@ -148,7 +168,7 @@ module pcl_engine
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .sram_read    (pin_read[NODE_LEVELS]),
-    .sram_write   (pin_write[NODE_LEVELS]),
+    .sram_write   (pin_write_permitted[NODE_LEVELS]),
     .sram_addr    (pin_addr[NODE_LEVELS]),
     .sram_high    (pin_target[NODE_LEVELS][0]),
     .sram_slot    (pin_target[NODE_LEVELS][SLOT_BITS:1]),
