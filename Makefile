@@ -214,3 +214,4 @@ include ci.mk
 include checks.mk
 include final.mk
 include views.mk
+include bench.mk

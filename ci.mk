@@ -1,6 +1,7 @@
-# continuous integration: the RTL and testbench at both levels of both revisions, the engine flow through
-# placement with its stage gates and the equivalence proof, the early sign-off of both
-# levels of the base and of the speed grade, and the floorplan check of the placed engine
+# continuous integration: the RTL and testbench at both levels of both revisions, the scan-reset
+# bench on both revisions' RTL, the engine flow through placement with its stage gates and the
+# equivalence proof, the early sign-off of both levels of the base and of the speed grade, and the
+# floorplan check of the placed engine
 
 include grade.mk
 include final_grade.mk
@@ -9,7 +10,7 @@ CI_OUT := build/signoff/ci
 
 .PHONY: ci ci-bench ci-final-bench ci-early ci-grade-early ci-final-grade-early ci-floorplan
 
-ci: ci-bench ci-final-bench ci-flow ci-early ci-grade-early ci-final-grade-early ci-floorplan
+ci: ci-bench ci-final-bench bench-scan-reset bench-scan-reset-final ci-flow ci-early ci-grade-early ci-final-grade-early ci-floorplan
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
