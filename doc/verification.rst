@@ -34,15 +34,10 @@ and buckets share, so that trees grow deep and a write that reaches a wrong
 target meets a live word. Rules are drawn around a few flows so that lookups
 hit, and every ignored field of a packet carries random bits.
 
-A reset follows the interface document of release 1.3. In three resets of
-four ``rst_n`` falls at least 700 ps ahead of edge A, and results due after
-edge A are removed from the expected ones. In the others it falls later, and
-the result due at edge A + 1 may come or not. The interface now allows a
-fall only within 100 ps of an edge (75 ps at 1.2 GHz), which the bench,
-locked for this change, does not drive; the RTL has no delays, so every fall
-in a cycle gives the outcome that the window gives, and the window itself is
-held by the timing (``check-reset-entry`` and each top's sign-off). Headers from edge A to edge 5 after the
-release must give no result, a lookup at edge 6 may give its result or none,
+In a reset, ``rst_n`` falls 4 to 71 ps after a rising edge, inside the
+window of both grades, and results due after edge A are removed from the
+expected ones. Headers from edge A to edge 5 after the release must give no
+result, a lookup at edge 6 may give its result or none,
 and every header from edge 7 on must be taken. No SRAM write is sent within
 24 cycles before a reset, because whether such a write lands is not defined.
 
@@ -111,10 +106,12 @@ Digits Content
        minimum two cycles and two of five, with a header at every edge from
        A to 7. Lookups after the reset show that roots and profiles were
        cleared and that trees and rules were kept. A low half, a reset and
-       then its high half, which is refused with status 4. Then 200 cycles
-       of traffic with ``test_mode`` high and ``scan_en`` low, which must
-       run as in functional mode, and a ninth reset during which
-       ``test_mode`` falls while ``rst_n`` is low.
+       then its high half, which is refused with status 4. Then a reset
+       during which ``test_mode`` rises, with no header before edge 7 of
+       the release and the profiles and roots written again, 200 cycles of
+       traffic with ``test_mode`` high and ``scan_en`` low, which must run
+       as in functional mode, and a ninth reset during which ``test_mode``
+       falls while ``rst_n`` is low.
      - R10, S1
    * - ``+test=compare``
      - For each slot, a rule in every engine that matches one key exactly,

@@ -14,7 +14,8 @@ module citrine_pcl_tb;
   localparam int RESET_FALL = 1;
   localparam int RESET_RISE_LATE = 2;
   localparam int RESET_RISE_EARLY = 3;
-  localparam real RESET_LEAD_NS = 0.7;
+  // rst_n falls inside this time after a rising edge, the window of both grades
+  localparam real RESET_WINDOW_NS = 0.075;
 
   // ports
   logic                   clk;
@@ -82,7 +83,6 @@ module citrine_pcl_tb;
   task automatic send(packet_t packet);
     longint at_edge;
     int change;
-    bit fall_after_edge;
     real delay;
     @(negedge clk);
     at_edge = posedges + 1;
@@ -99,15 +99,9 @@ module citrine_pcl_tb;
       test_mode = 1'b0;
       leave_test_mode = 1'b0;
     end
-    // rst_n falls either at least 700 ps ahead of edge A, or later, when the results
-    // may act as if edge A were one edge later
-    fall_after_edge = period_ns > RESET_LEAD_NS && stim.chance(75);
-    if (change == RESET_FALL && fall_after_edge) begin
-      delay = period_ns / 2.0 + (period_ns - RESET_LEAD_NS) * stim.fraction(0.05, 0.95);
-      set_reset_pin(delay, 1'b0);
-    end else if (change == RESET_FALL) begin
-      delay = period_ns * stim.fraction(0.05, 0.45);
-      board.start_reset(at_edge, period_ns / 2.0 - delay < RESET_LEAD_NS);
+    // rst_n falls inside its window after the edge before edge A
+    if (change == RESET_FALL) begin
+      delay = period_ns / 2.0 + RESET_WINDOW_NS * stim.fraction(0.05, 0.95);
       set_reset_pin(delay, 1'b0);
     end else if (change == RESET_RISE_LATE) begin
       board.end_reset(at_edge);
@@ -119,8 +113,8 @@ module citrine_pcl_tb;
     if (packet.valid) begin
       board.accept_packet(at_edge, packet);
     end
-    if (change == RESET_FALL && fall_after_edge) begin
-      board.start_reset(at_edge + 1, 1'b0);
+    if (change == RESET_FALL) begin
+      board.start_reset(at_edge + 1);
     end
   endtask
 
@@ -935,14 +929,43 @@ module citrine_pcl_tb;
     random_traffic(120, 1'b0);
   endtask
 
+  // test_mode changes only while rst_n is low; in test mode the release does not pass the
+  // synchronizer, so no header is sent before edge 7
+  task automatic enter_test_mode();
+    logic [63:0] kept_root [ENGINES];
+    logic [127:0] kept_profile [PROFILES];
+    repeat (LATENCY + 2) begin
+      send(stim.random_packet(1'b0, 1'b1));
+    end
+    kept_root = board.root_word;
+    kept_profile = board.profile_table;
+    reset_change = RESET_FALL;
+    send(stim.idle());
+    while (next_edge() < board.reset_from_edge + 2) begin
+      send(stim.idle());
+    end
+    test_mode = 1'b1;
+    reset_change = RESET_RISE_LATE;
+    send(stim.idle());
+    while (next_edge() < board.accept_from_edge) begin
+      send(stim.idle());
+    end
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      send(stim.profile_write(profile, kept_profile[profile]));
+    end
+    for (int root = 0; root < ENGINES; root++) begin
+      send(stim.node_write(root, 0, 0, kept_root[root]));
+    end
+  endtask
+
   task automatic test_reset();
     random_traffic(300, 1'b1);
     random_traffic(300, 1'b0);
     for (int round = 0; round < 8; round++) begin
       reset_case(round % 4);
     end
-    // Test mode with scan_en low passes rst_n straight to the block, which keeps running.
-    test_mode = 1'b1;
+    // With test_mode high and scan_en low the block works as in functional mode.
+    enter_test_mode();
     random_traffic(200, 1'b0);
     leave_test_mode = 1'b1;
     reset_case(2);
@@ -1069,10 +1092,10 @@ module citrine_pcl_tb;
         clk = ~clk;
       end
     join_none
-    set_reset_pin(period_ns * 0.55, 1'b0);
-    board.start_reset(2, period_ns * 0.95 < RESET_LEAD_NS);
+    set_reset_pin(period_ns / 2.0 + RESET_WINDOW_NS / 2.0, 1'b0);
+    board.start_reset(2);
     board.resets_done = 0;
-    board.first_check_edge = (period_ns * 0.95 < RESET_LEAD_NS) ? 4 : 3;
+    board.first_check_edge = 3;
     idles(2);
     reset_change = RESET_RISE_LATE;
     idles(1);

@@ -472,8 +472,8 @@ package pcl_bench_pkg;
       return ACCEPT;
     endfunction
 
-    // edge A; after a late fall the result due at A + 1 may still come
-    function void start_reset(longint at_edge, bit late);
+    // edge A
+    function void start_reset(longint at_edge);
       if (at_edge - last_sram_write_edge <= LATENCY) begin
         bench_error("an SRAM write is in flight at a reset");
       end
@@ -481,9 +481,7 @@ package pcl_bench_pkg;
       accept_from_edge = 64'h7fffffffffffffff;
       maybe_edge = -1;
       for (int position = 0; position < RING; position++) begin
-        if (due[position] && late && due_edge[position] == at_edge + 1) begin
-          due_optional[position] = 1'b1;
-        end else if (due[position] && due_edge[position] > at_edge) begin
+        if (due[position] && due_edge[position] > at_edge) begin
           due[position] = 1'b0;
         end
       end
