@@ -66,7 +66,8 @@ Ports                      Dir  Max (ps) Min (ps) Meaning
                                                    any time
 ========================== ==== ======== ======== ======================================
 
-These are the ``func`` budgets, unchanged since release 1.0. In ``shift``
+These are the ``func`` budgets. The header, result and test budgets are
+unchanged since release 1.0. In ``shift``
 (100 MHz) every data input and output has 4,000 ps, with a minimum of 0.
 The header and result budgets are the customer's. ``rst_n``'s fall is a
 timed input, as the interface document's reset section states: it must come
@@ -290,8 +291,8 @@ Item                           Release 1.1 base         1.2 GHz grade
 ============================== ======================== ========================
 ``clk`` period (func)          888.88 ps                833.33 ps
 test ports, 40% of the period  355.552 ps               333.332 ps
-result valid after the second  868.88 ps                813.33 ps
-synchronizer
+``rst_n``'s fall after the     100 ps                   75 ps
+mean clock arrival
 mean clock arrival, SS, flat   643.0 ps                 681.2 ps
 engines' clock inputs, flat    411.7 to 418.6 ps        423.5 to 437.5 ps
 port registers from the mean   28.3 ps (sign-off)       7.7 ps (sign-off, func)
