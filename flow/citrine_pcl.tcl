@@ -89,6 +89,9 @@ set hold_trim_setup 50
 set hold_trim_keep 20
 # the reset ECO repairs the fall of rst_n to its registers with the margin of the other repairs
 set reset_setup_margin 30
+# and clocks the moved result synchronizer from a leaf whose registers stand within 20 ps of the
+# mean, well inside the port registers' limit of 44.4 ps (41.7 ps at 1.2 GHz)
+set reset_leaf_window 20.0
 # and gives rst_n's run from its pin to the result synchronizer strong repeaters about 70 um apart,
 # and the synchronizer's output a repeater every 80 um to result registers over 50 um from it
 set reset_chain_cell BUFx16f_ASAP7_75t_SL

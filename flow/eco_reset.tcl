@@ -139,7 +139,9 @@ foreach inst $moved {
 lassign [inst_center $clear_gate] target_x target_y
 puts [format "reset: result synchronizer moved to (%.1f, %.1f) um" [microns $target_x] [microns $target_y]]
 
-# its flops take their clock from the nearest leaf buffer of the tree's ungated part
+# its flops take their clock from the nearest leaf buffer of the tree's ungated part whose registers
+# are clocked within reset_leaf_window of the registers' mean at SS, because the synchronizer's flops
+# count among the port registers; the nearest leaf alone stood 61 ps early on one layout
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -156,11 +158,49 @@ proc ungated {net} {
   }
   return 0
 }
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "reset: no rising clock at [[$iterm getInst] getName]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] && [lsearch -exact $moved $inst] < 0} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict set arrivals [$inst getName] [clock_arrival $clock]
+    }
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
 set leaf NULL
 set best -1
+set leaf_arrival 0
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {$driver eq "NULL" || ![string match clkbuf_leaf_* [$driver getName]] || ![ungated $net]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $arrivals $name]} {
+      lappend sinks [dict get $arrivals $name]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set arrival [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+  if {abs($arrival - $mean) > $reset_leaf_window} {
     continue
   }
   lassign [inst_center $driver] x y
@@ -168,6 +208,7 @@ foreach net [$block getNets] {
   if {$best < 0 || $distance < $best} {
     set best $distance
     set leaf $net
+    set leaf_arrival $arrival
   }
 }
 if {$leaf eq "NULL"} {
@@ -190,7 +231,8 @@ foreach net [lsort -unique $rewired] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts [format "reset: its flops clocked from %s, %.1f um from it" [$leaf getName] [microns $best]]
+puts [format "reset: its flops clocked from %s, %.1f um from it, its registers %+.1f ps from the mean of %.1f ps" \
+  [$leaf getName] [microns $best] [expr {$leaf_arrival - $mean}] $mean]
 
 # Where the layout asks (reset_gate_registers), the result registers take the reset at their D pins:
 # each gets an AND of its D value with the result synchronizer's output beside it, and the gates
