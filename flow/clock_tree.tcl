@@ -9,6 +9,17 @@ set block [ord::get_db_block]
 # the register tree; taken off and hung back by hand they came up to 80 ps off the registers, because
 # few nets of the tree run free of the clock gates near the SRAM row
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# a tree that must land on another engine's insertion may take one delay cell ahead of its root
+if {[info exists clock_root_delay_cell]} {
+  set root [lindex [get_pins -of_objects [get_nets [get_full_name [get_ports clk]]] -filter "direction == input"] 0]
+  set box [[$block findInst [get_full_name [get_cells -of_objects $root]]] getBBox]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set location [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}]]
+  set delay [insert_buffer -buffer_cell $clock_root_delay_cell -load_pins [list $root] -location $location \
+    -buffer_name clock_root_delay -net_name clock_root_delay]
+  puts "clock tree: [get_full_name $delay] ($clock_root_delay_cell) ahead of the root"
+}
 set_propagated_clock [all_clocks]
 
 proc sta_pin {iterm} {
