@@ -17,8 +17,12 @@ set pin_register_x 8.0
 # west end with its gate, the reset path ran 570 um and missed by up to 200 ps. Both stand at x = 250 um.
 set pin_register_gates 1
 set pin_register_gate_x 250.0
-# the merge banks' outputs run to the next bank along the spine
-set merge_net_registers {u_merge.g_pair*_q* u_merge.g_half*_q*}
+# the merge banks' outputs run to the next bank along the spine, and the port registers' profile,
+# type, valid and command field run 330 um from the spine's west end to the key builder and the
+# decoder, so they take the upper layers too. Left to global routing with the engine that has the
+# write permit, the profile select ran through 20 repeaters and missed by 175 ps after repair.
+set merge_net_registers {u_merge.g_pair*_q* u_merge.g_half*_q* u_ingress.profile* u_ingress.packet_type*
+  u_ingress.valid* {u_ingress.data\[12[89]\]*} {u_ingress.data\[13?\]*} {u_ingress.data\[14[0-5]\]*}}
 # the scan chains end on result registers in their bank (below)
 set scan_end_x 850.0
 
@@ -32,10 +36,6 @@ set merge_clock_buffer BUFx24_ASAP7_75t_L
 # The result registers take no late clock. Two buffers late, at the east pins, they stood 58.3 ps after
 # the mean with the engines flat, over the 41.7 ps limit of port registers (run 20).
 set result_clock_delay_cells 0
-# rebuffer137's input is reached by an M1 stub between two V1 cuts over the cell's contact, which
-# the kit's rule on contact and M1 widths (V0.M1.AUX.3) flags at the sign-off and the router's own
-# check does not (layout 85); mirrored in its row, the pin is reached from the other side.
-set route_mirror_cells {rebuffer137}
 
 # placement of the merge banks: each bank at the output pins of the engines named, shifted by the
 # last figure in um, in rows from the spine's middle row plus the offset. The west half's column
