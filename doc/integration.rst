@@ -295,7 +295,7 @@ test ports, 40% of the period  355.552 ps               333.332 ps
 mean clock arrival
 mean clock arrival, SS, flat   643.0 ps                 681.2 ps
 engines' clock inputs, flat    411.7 to 418.6 ps        423.5 to 437.5 ps
-port registers from the mean   28.3 ps (sign-off)       7.7 ps (sign-off, func)
+port registers from the mean   28.3 ps (sign-off)       19.2 ps (sign-off, func)
 engine insertion               249.0 ps                 264.4 ps
 SRAM analysis power            3.0 and 5.0 mW           3.2 and 5.34 mW
 engine power (TT, workload)    137.7 mW                 146.9 mW
@@ -310,9 +310,10 @@ their timing and only the internal margin shrinks. The grade's SDC
 differs from the base's only in the rows above; its shift constraints are
 the base's. The flat figures are the top timed with its engines flat
 (``make flat-report-grade``, run 22), each engine's clock input taken at
-its first clock buffer. The grade's tree is 38 ps later than release 1.1's
-on the mean, which the port budgets count from, so the chip's clock
-source sees a later block. Its worst port register stands 26.6 ps from the
+its first clock buffer. The port registers' spread is the sign-off's of
+run 26, in which the registers that take ``rst_n`` count among them. The
+grade's tree is 38 ps later than release 1.1's on the mean, which the port
+budgets count from, so the chip's clock source sees a later block. Its worst port register stands 26.6 ps from the
 mean with the engines flat (the header valid) and the result registers
 at most 24.7 ps, within the 41.7 ps limit with 5 ps to spare (layout 88).
 
@@ -342,7 +343,7 @@ Item                           1.2 GHz grade            Final at 1.2 GHz
 ============================== ======================== ========================
 mean clock arrival, SS, flat   681.2 ps                 681.6 ps
 engines' clock inputs, flat    423.5 to 437.5 ps        428.8 to 443.9 ps
-port registers from the mean   7.7 ps (sign-off, func)  8.1 ps (sign-off, func)
+port registers from the mean   19.2 ps (sign-off, func) 19.2 ps (sign-off, func)
 engine insertion, mean         264.4 ps                 261.6 ps
 engine power (TT, workload)    146.9 mW                 147.2 mW
 block power (TT, workload)     1,202.3 mW               1,204.7 mW
@@ -351,6 +352,7 @@ static drop, engine            0.334%                   0.322%
 ============================== ======================== ========================
 
 The flat figures come from ``make flat-report-final-grade`` (run 25). The
+port registers' spread is the sign-off's of run 26, as for the grade. The
 top keeps the grade top's tree with three changes: the nine registers that
 the decoder's change feeds (``decoded_valid`` and one status bit of the
 result line) take their clock four buffers late, and the leaf buffers at
