@@ -92,6 +92,12 @@ set reset_setup_margin 30
 # and clocks the moved result synchronizer from a leaf whose registers stand within 20 ps of the
 # mean, well inside the port registers' limit of 44.4 ps (41.7 ps at 1.2 GHz)
 set reset_leaf_window 20.0
+# and takes one of the result registers' two clock delay buffers out: with both, on the engine of
+# the write permit, the result registers stood 55.7 ps after the mean of all registers at SS with
+# the engines flat, over the port registers' limit of 44.4 ps, while the column merges reached them
+# with 81.4 ps to spare. Built with one buffer from the tree step on, the top's repair came out
+# 74 ps worse on those merges and 27 ps worse on the header inputs (run 27).
+set result_clock_trim 1
 # and gives rst_n's run from its pin to the result synchronizer strong repeaters about 70 um apart,
 # and the synchronizer's output a repeater every 80 um to result registers over 50 um from it
 set reset_chain_cell BUFx16f_ASAP7_75t_SL

@@ -103,6 +103,30 @@ if {[llength $names]} {
 }
 puts "reset: [llength $names] repeaters taken out"
 
+# Where the layout asks (result_clock_trim), that many of the delay buffers that the tree step put
+# ahead of the result registers' clock gate come out again, nearest the gate first, so that the
+# result registers take their clock that much earlier with every other cell and wire of the layout
+# as routed
+if {[info exists result_clock_trim]} {
+  set cut [string last / $result_gate_clock_pin]
+  set gate [$block findInst [string range $result_gate_clock_pin 0 [expr {$cut - 1}]]]
+  if {$gate eq "NULL"} {
+    error "reset: no result clock gate for $result_gate_clock_pin"
+  }
+  set gate_pin [string range $result_gate_clock_pin [expr {$cut + 1}] end]
+  set trimmed {}
+  for {set stage 0} {$stage < $result_clock_trim} {incr stage} {
+    set driver [driver_of [[$gate findITerm $gate_pin] getNet]]
+    if {$driver eq "NULL" || ![string match result_clock_delay* [$driver getName]]} {
+      error "reset: no delay buffer left ahead of $result_gate_clock_pin"
+    }
+    lappend trimmed [$driver getName]
+    remove_buffers [$driver getName]
+  }
+  set names [concat $names $trimmed]
+  puts "reset: result clock delay buffers taken out: $trimmed"
+}
+
 # the result synchronizer's flops and ties go beside its clear gate
 set clear_gate [driver_of [layout_net u_reset_sync_result.clear_n]]
 if {$clear_gate eq "NULL"} {
