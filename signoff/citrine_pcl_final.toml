@@ -12,7 +12,7 @@ gds = "build/final/citrine_pcl/final/final.gds"
 [frozen]
 start = "build/citrine_pcl/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_10015_", "_14673_", "_14674_", "_14675_", "_14676_", "_14677_", "_14678_", "_14679_", "_14680_", "_14681_", "_14682_", "rebuffer6772"]
+except = ["_09954_", "_14649_", "_14650_", "_14651_", "_14652_", "_14653_", "_14654_", "_14655_", "_14656_", "_14657_", "_14658_", "load_slew17791", "rebuffer6770", "rebuffer8622"]
 reason = "the final revision keeps the base top's pins, outline, placement and clock tree; the cells under except are the base gates and buffers that the ECO left without a load and swept (build/final/citrine_pcl/final/eco_cells.txt lists them), so they are removed, not moved"
 
 [[macro]]
