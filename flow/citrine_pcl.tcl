@@ -98,6 +98,12 @@ set reset_leaf_window 20.0
 # with 81.4 ps to spare. Built with one buffer from the tree step on, the top's repair came out
 # 74 ps worse on those merges and 27 ps worse on the header inputs (run 27).
 set result_clock_trim 1
+# and holds rst_n's rise inside its window 35 ps from the synchronizers' removal limit: the final
+# engine of the write permit is clocked 14.8 ps before the base engine on its registers' mean, which
+# moves the mean arrival of the final top with its engines flat, the reference of rst_n's window, by
+# 13 ps, and there the removal that the base top's own sign-off holds at +6.5 ps fell to -11.8 ps
+# (check-flat-timing, run 27)
+set reset_hold_margin 35
 # and gives rst_n's run from its pin to the result synchronizer strong repeaters about 70 um apart,
 # and the synchronizer's output a repeater every 80 um to result registers over 50 um from it
 set reset_chain_cell BUFx16f_ASAP7_75t_SL

@@ -36,6 +36,7 @@ set merge_clock_buffer BUFx24_ASAP7_75t_L
 # The result registers take no late clock. Two buffers late, at the east pins, they stood 58.3 ps after
 # the mean with the engines flat, over the 41.7 ps limit of port registers (run 20).
 set result_clock_delay_cells 0
+set result_clock_trim 0
 
 # placement of the merge banks: each bank at the output pins of the engines named, shifted by the
 # last figure in um, in rows from the spine's middle row plus the offset. The west half's column
