@@ -41,6 +41,11 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
      (1.125GHz)                 +37.2     0          +19.4     0         0     3,370.8 (a)
 26   top, final  sign-off OPEN  +14.1     0          +11.3     0         0     3,678.1 (a)   r26_reset_entry
      1.2GHz                     +13.8     0          +8.7      0         0     3,699.0 (a)
+27   engine,     sign-off PASS  +31.5     0          +15.3     4 edges   0     1,790 (a)     r27_write_permit
+     final                      +23.7     0          +10.0     10 edges  0     1,899.6 (a)
+27   top, final  sign-off OPEN  +23.7     0          +19.4     40 edges  0     3,372.9 (a)   r27_write_permit
+     (1.125GHz)                 +22.4     0          +19.4     0         0     3,390.1 (a)
+27   top 1.2GHz  final (trials) -112.5    n/a        -10.7     n/a       n/a   n/a           r27_write_permit
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -55,8 +60,14 @@ stopped at global route or, two of them, at routing, and no layout
 changed. Run 25 is the final revision at 1.2 GHz: its engine, and its top,
 the decoder's ECO on layout 88, whose trials are in its record. Run 26 is
 the reset ECO on every top's routed layout, with the final tops' ECOs made
-again on them; each row gives the top and then the final top. Area of run 01 is the standard-cell area after synthesis, and (a)
-marks the sign-off's cell area, which leaves out taps. (b) is the
+again on them; each row gives the top and then the final top. Run 27 is the
+engines' write permit: the four engines laid out again (the rows give the
+base and the final engine at 1.125 GHz), both tops at 1.125 GHz laid out
+again with the reset ECO and the final top's ECO on them, and three
+layouts of the speed grade's top on the new grade engine, none closed (the
+worst setup and hold of the last at its own final stage); its overflow counts gcell edges over the reduced capacity, none
+over the full). Area of run 01
+is the standard-cell area after synthesis, and (a) marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
 150 ps reserve on the child address, as the base does). The DRC column of
@@ -75,3 +86,6 @@ Pictures: ``engine_routed.png`` (run 07), ``top_final.png`` and
 (run 25, where the final top's ECO cells stand at 1.2 GHz),
 ``top_reset_eco_cells.png`` and ``top_grade_reset_eco_cells.png`` (run 26,
 where the reset ECO's cells stand in the base and grade tops).
+``engine_write_permit.png`` and ``top_write_permit.png`` (run 27, the
+routed engine and the final base top) and
+``top_write_permit_reset_eco_cells.png`` (run 27, the reset ECO's cells).

@@ -1,18 +1,18 @@
 name,figure,value
 citrine_pcl,bench_latency_cycles,24
 citrine_pcl,bench_lookups_per_kcycle,1000
-citrine_pcl,cell_area_um2,3353.41
+citrine_pcl,cell_area_um2,3372.91
 citrine_pcl,core_area_um2,222035
 citrine_pcl,die_area_um2,222035
 citrine_pcl,excepted_endpoints,0
 citrine_pcl,exceptions,4
-citrine_pcl,hold_slack_ns,0.019415
+citrine_pcl,hold_slack_ns,0.01937
 citrine_pcl,period_ns,0.88888
-citrine_pcl,power_mw,1122.59
-citrine_pcl,setup_slack_ns,0.037579
-citrine_pcl,synth_cells,8918
+citrine_pcl,power_mw,1134.58
+citrine_pcl,setup_slack_ns,0.023651
+citrine_pcl,synth_cells,8904
 citrine_pcl,timed_endpoints,15676
-citrine_pcl,wire_length_um,419616
+citrine_pcl,wire_length_um,428695
 citrine_pcl_1200,bench_latency_cycles,24
 citrine_pcl_1200,bench_lookups_per_kcycle,1000
 citrine_pcl_1200,cell_area_um2,3678.11
@@ -29,18 +29,18 @@ citrine_pcl_1200,timed_endpoints,15676
 citrine_pcl_1200,wire_length_um,528595
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
-citrine_pcl_final,cell_area_um2,3370.76
+citrine_pcl_final,cell_area_um2,3390.07
 citrine_pcl_final,core_area_um2,222035
 citrine_pcl_final,die_area_um2,222035
 citrine_pcl_final,excepted_endpoints,0
 citrine_pcl_final,exceptions,4
-citrine_pcl_final,hold_slack_ns,0.019428
+citrine_pcl_final,hold_slack_ns,0.01937
 citrine_pcl_final,period_ns,0.88888
-citrine_pcl_final,power_mw,1125.02
-citrine_pcl_final,setup_slack_ns,0.037218
-citrine_pcl_final,synth_cells,8918
+citrine_pcl_final,power_mw,1136.88
+citrine_pcl_final,setup_slack_ns,0.022386
+citrine_pcl_final,synth_cells,8912
 citrine_pcl_final,timed_endpoints,15676
-citrine_pcl_final,wire_length_um,423642
+citrine_pcl_final,wire_length_um,433085
 citrine_pcl_final_1200,bench_latency_cycles,24
 citrine_pcl_final_1200,bench_lookups_per_kcycle,1000
 citrine_pcl_final_1200,cell_area_um2,3699.02
@@ -57,19 +57,19 @@ citrine_pcl_final_1200,timed_endpoints,15676
 citrine_pcl_final_1200,wire_length_um,532826
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
-pcl_engine,cell_area_um2,1762.55
+pcl_engine,cell_area_um2,1790.02
 pcl_engine,core_area_um2,24144.5
 pcl_engine,die_area_um2,24144.5
 pcl_engine,excepted_endpoints,136
 pcl_engine,exceptions,3
-pcl_engine,hold_slack_ns,0.015097
+pcl_engine,hold_slack_ns,0.01534
 pcl_engine,max_delays_ns,0.73888
 pcl_engine,period_ns,0.88888
-pcl_engine,power_mw,137.682
-pcl_engine,setup_slack_ns,0.052837
-pcl_engine,synth_cells,7696
-pcl_engine,timed_endpoints,14065
-pcl_engine,wire_length_um,246013
+pcl_engine,power_mw,139.115
+pcl_engine,setup_slack_ns,0.031525
+pcl_engine,synth_cells,7637
+pcl_engine,timed_endpoints,14067
+pcl_engine,wire_length_um,230080
 pcl_engine_1200,bench_latency_cycles,24
 pcl_engine_1200,bench_lookups_per_kcycle,1000
 pcl_engine_1200,cell_area_um2,1790.5
@@ -87,19 +87,19 @@ pcl_engine_1200,timed_endpoints,14065
 pcl_engine_1200,wire_length_um,225911
 pcl_engine_final,bench_latency_cycles,24
 pcl_engine_final,bench_lookups_per_kcycle,1000
-pcl_engine_final,cell_area_um2,1879.95
+pcl_engine_final,cell_area_um2,1899.56
 pcl_engine_final,core_area_um2,24144.5
 pcl_engine_final,die_area_um2,24144.5
 pcl_engine_final,excepted_endpoints,136
 pcl_engine_final,exceptions,3
-pcl_engine_final,hold_slack_ns,0.009396
+pcl_engine_final,hold_slack_ns,0.010013
 pcl_engine_final,max_delays_ns,0.73888
 pcl_engine_final,period_ns,0.88888
-pcl_engine_final,power_mw,137.951
-pcl_engine_final,setup_slack_ns,0.029132
-pcl_engine_final,synth_cells,8495
-pcl_engine_final,timed_endpoints,14389
-pcl_engine_final,wire_length_um,245722
+pcl_engine_final,power_mw,139.44
+pcl_engine_final,setup_slack_ns,0.023668
+pcl_engine_final,synth_cells,8559
+pcl_engine_final,timed_endpoints,14391
+pcl_engine_final,wire_length_um,244628
 pcl_engine_final_1200,bench_latency_cycles,24
 pcl_engine_final_1200,bench_lookups_per_kcycle,1000
 pcl_engine_final_1200,cell_area_um2,1901.64
