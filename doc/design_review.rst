@@ -150,9 +150,11 @@ the run records.
        insertion to each engine pin, each engine's own insertion, and the
        spread of the header and result registers against the mean arrival,
        each with the check that holds it. The result registers take their
-       clock two buffers late, within the port-register limit.
+       clock one buffer late, within the port-register limit (two until
+       run 27, where the engine of the write permit put them 55.7 ps from
+       the flat mean).
      - check-clocks-top, the top's timing sign-off (port skew), run 12's
-       flat timing of two layouts
+       flat timing of two layouts, run 27
 
 Final revision
 --------------

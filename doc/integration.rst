@@ -75,11 +75,11 @@ from a register of ``clk`` and reach the pin within 100 ps (75 ps at
 1.2 GHz) of the mean clock arrival, and every register that takes the reset
 then takes it at the next edge. Its rise is the release: inside the same
 window it meets the synchronizers' recovery and removal, and at any other
-time the two-flop synchronizers resolve it. On the layout of release 1.4
-the block meets these budgets with +37.6 ps of setup and +19.4 ps of hold
-at its own sign-off, and +30.5 ps and +15.1 ps timed flat with the engines;
-the final top gives +37.2 and +19.4 ps at its sign-off and +43.0 and
-+9.4 ps flat (run 26). The reset's entry is given under Reset and first
+time the two-flop synchronizers resolve it. On the layout of release 1.5
+the block meets these budgets with +23.7 ps of setup and +19.4 ps of hold
+at its own sign-off, and +30.0 ps and +15.4 ps timed flat with the engines;
+the final top gives +22.4 and +19.4 ps at its sign-off and +23.5 and
++10.0 ps flat (run 27). The reset's entry is given under Reset and first
 accepted cycle.
 
 The block's own constraints find the register nearest the mean clock
@@ -93,22 +93,24 @@ Clock
 There is one clock, ``clk``, at 1.125 GHz (888.88 ps) in ``func`` and
 100 MHz in ``shift``. It enters from the north edge in the channel between
 engines 1 and 2, and the block's tree runs from the ``clk`` pin to every
-register and to each engine's ``clk`` pin. On layout 59 at SS (run 17):
+register and to each engine's ``clk`` pin. On the base top of release 1.5
+at SS (run 27, ``make flat-report`` and the top's sign-off):
 
 =============================================== ==========================
 Figure                                          SS
 =============================================== ==========================
-mean arrival over all registers                 639.1 ps
-``clk`` to each engine's clock pin              409.1 to 419.4 ps
-port registers against the mean, worst          41.0 ps, result register
-port-register spread at the top's sign-off      28.3 ps
+mean arrival over all registers                 649.6 ps
+``clk`` to each engine's clock pin              417.7 to 429.9 ps
+port registers against the mean, worst          30.6 ps, result register
+port-register spread at the top's sign-off      17.4 ps
 =============================================== ==========================
 
 Port registers must stay within 44.4 ps (5% of the period) of the mean, the
-sign-off's limit for registers on port paths. The final engine's clock
-latency is within a few picoseconds of the base engine's (run 13), and the
-final top keeps the base top's tree, so these figures hold for both
-revisions.
+sign-off's limit for registers on port paths. The final top keeps the base
+top's tree, but the final engine's registers are clocked 14.8 ps earlier on
+their mean than the base engine's (run 27), so with the engines flat the
+final top's mean arrival is 636.7 ps and its worst port register, a result
+register, stands 43.5 ps from it; at its own sign-off the spread is 17.9 ps.
 
 Reset and first accepted cycle
 ------------------------------
@@ -128,23 +130,26 @@ valid, the 47 result registers and their clock gate's enable behind the
 second, which stands beside the result logic. Each is timed for setup at
 the edge after the fall's window and for hold at the edge that the window
 counts from, so that every result bit takes the reset at the same edge
-(``make checks``, ``check-reset-entry``). On the layouts of release 1.4 the fall meets edge A by
-+29.3 ps or more and edge A - 1 by +117.4 ps or more on every top (run 26;
-the specification gives each top's figures under Reset's entry).
+(``make checks``, ``check-reset-entry``). On the 1.125 GHz tops of release
+1.5 the fall meets edge A by +46.8 ps or more and edge A - 1 by +186.4 ps or
+more (run 27), and on the 1.2 GHz tops of release 1.4 by +29.3 ps and
++117.4 ps or more (run 26); the specification gives each top's figures
+under Reset's entry.
 
 Scan and test mode
 ------------------
 
 The block has 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,437
-to 1,440 flops each (base, layout 59), each made of four engine chains and
-a share of the top's flops. ``scan_en`` high shifts them and holds every
+to 1,440 flops each (base, layout 59 and run 27), each made of four engine
+chains and a share of the top's flops; the synchronizer flops and each
+engine's two write-permit flops are in no chain. ``scan_en`` high shifts them and holds every
 SRAM chip enable low. ``test_mode`` high makes the internal reset follow
 ``rst_n`` and holds the reset synchronizers clear; ``test_mode`` may change
 only while ``rst_n`` is low, as the interface document's test mode section
 states, so that leaving test mode ends with ``rst_n``'s release. What a
 scan session loses and keeps is given there too. The project's scan check
 shifts every chain and leaves test
-mode with a reset (``check-scan-top``, run 17).
+mode with a reset (``check-scan-top``, runs 17 and 27).
 
 Supply
 ------
@@ -160,10 +165,10 @@ join them to the engines' M6 supply pins and to the top's own grid.
 ================== ============ ============ ==================================
 Level              IR budget    Measured     Run
 ================== ============ ============ ==================================
-``citrine_pcl``    2.5%         1.81%        17 (base top, layout 59)
-``citrine_pcl``    2.5%         1.81%        18 (final top)
-``pcl_engine``     0.5%         0.346%       07 (base engine)
-``pcl_engine``     0.5%         0.324%       13 (final engine)
+``citrine_pcl``    2.5%         1.82%        27 (base top)
+``citrine_pcl``    2.5%         1.83%        27 (final top)
+``pcl_engine``     0.5%         0.350%       27 (base engine)
+``pcl_engine``     0.5%         0.362%       27 (final engine)
 ================== ============ ============ ==================================
 
 The drops are static, at TT, with 3 mW for each active 256x64 SRAM and 5 mW
@@ -172,9 +177,9 @@ for each 256x128, and add to at most 3%.
 Power
 -----
 
-The power figures are those of each level's whole sign-off in run 26, on
-the layouts of release 1.4; the engines' layouts are byte for byte those
-of runs 24 and 25 and give the same figures. The sign-off analyses the signed-off netlist with its TT
+The power figures of the 1.125 GHz levels are those of each level's whole
+sign-off in run 27, on the layouts of release 1.5, and those of the 1.2 GHz
+levels come from run 26, on release 1.4's. The sign-off analyses the signed-off netlist with its TT
 parasitics on the run test=workload, in mode func at corner TT, as its
 report states. Every pin's activity comes from that testbench run on the
 same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
@@ -184,27 +189,27 @@ no cell delays, so glitch power is left out.
 =============== ================ ==================== =================== =========================
 Power (mW)      ``pcl_engine``   ``pcl_engine_final`` ``pcl_engine_1200`` ``pcl_engine_final_1200``
 =============== ================ ==================== =================== =========================
-internal        56.00            56.06                59.87               59.82
-switching       4.48             4.69                 4.77                5.05
-leakage         2.205            2.205                2.209               2.212
-clock           1.99             2.07                 2.30                2.27
-sequential      3.49             3.59                 3.76                3.84
-combinational   3.48             3.58                 3.74                3.93
-macro           128.72           128.71               137.13              137.13
-total           137.68           137.95               146.93              147.17
+internal        56.57            56.59                59.87               59.82
+switching       5.35             5.64                 4.77                5.05
+leakage         2.202            2.208                2.209               2.212
+clock           2.11             2.15                 2.30                2.27
+sequential      3.81             3.91                 3.76                3.84
+combinational   4.07             4.23                 3.74                3.93
+macro           129.13           129.15               137.13              137.13
+total           139.12           139.44               146.93              147.17
 =============== ================ ==================== =================== =========================
 
 =============== ================ ===================== ==================== ==========================
 Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200`` ``citrine_pcl_final_1200``
 =============== ================ ===================== ==================== ==========================
-internal        11.11            11.24                 13.64                13.80
-switching       9.92             10.08                 13.10                13.44
-leakage         0.095            0.095                 0.135                0.134
-clock           3.00             3.01                  3.83                 3.84
-sequential      4.52             4.55                  4.81                 4.83
-combinational   13.61            13.85                 18.24                18.70
-macro           1,101.46         1,103.61              1,175.46             1,177.35
-total           1,122.59         1,125.02              1,202.33             1,204.73
+internal        11.32            11.15                 13.64                13.80
+switching       10.24            10.11                 13.10                13.44
+leakage         0.101            0.103                 0.135                0.134
+clock           3.09             3.09                  3.83                 3.84
+sequential      4.54             4.49                  4.81                 4.83
+combinational   14.03            13.78                 18.24                18.70
+macro           1,112.92         1,115.52              1,175.46             1,177.35
+total           1,134.58         1,136.88              1,202.33             1,204.73
 =============== ================ ===================== ==================== ==========================
 
 Internal, switching and leakage power are the timer's figures from the
@@ -216,7 +221,7 @@ power given to each active SRAM (3.0 mW for a 256x64 and 5.0 mW for a
 kinds fall short of it by that analysis power.
 
 The top's report counts each of its eight engines as a macro at the total
-of the engine level's own whole sign-off (137.7, 138.0, 146.9 and
+of the engine level's own whole sign-off (139.1, 139.4, 146.9 and
 147.2 mW), as
 its notes state. It takes no power from the engines' timing views, which
 carry none. The top's macro row is therefore eight times its engine's
@@ -225,12 +230,13 @@ sequential and combinational groups cover the top's own cells alone.
 
 Nearly all of the block's leakage is in the engines' SRAMs. An engine leaks
 2.21 mW, of which its SRAMs account for 2.19 mW in the sign-off's
-per-instance table. The base and final tops' own cells leak 0.095 mW, with
-23.8% and 24.1% SLVT cells. The 1.2 GHz top has 28.8% SLVT cells and leaks
+per-instance table. The base and final tops' own cells leak 0.101 and
+0.103 mW, with 22.9% and 23.1% SLVT cells. The 1.2 GHz top has 28.8% SLVT cells and leaks
 0.135 mW, which is 0.011% of its 1,202.3 mW total
 and 0.5% of the 26.9 mW of its own cells. With its eight engines the
 1.2 GHz block leaks 17.8 mW. The final top at 1.2 GHz has 29.1% SLVT cells
-and leaks 0.134 mW (run 26 for all four tops).
+and leaks 0.134 mW (run 27 for the 1.125 GHz tops, run 26 for the 1.2 GHz
+tops).
 
 The SRAMs have a typical view only, and their power is what that view and
 the analysis power above give, so every figure in this section is an
@@ -272,7 +278,7 @@ level's ``func`` constraints without the ``set_driving_cell`` lines, so
 that no view takes another corner's delays and no arc counts the clock
 port's driver. The block's views are timed through the engines' own views,
 and are meant for placing the block in the chip and for timing the chip's
-paths to its ports; the block's own sign-off and flat timing (run 26) are
+paths to its ports; the block's own sign-off and flat timing (run 27) are
 the reference for its inside.
 
 1.2 GHz speed grade

@@ -137,7 +137,9 @@ and missed edge A by up to 507 ps at 1.125 GHz and 580 ps at 1.2 GHz on the
 released layouts (run 26). The reset ECO (``flow/eco_reset.tcl``) follows
 detailed routing on each top. It moves the second synchronizer's flops,
 their ties and the gate between them to its clear gate, on the nearest
-ungated leaf of the clock tree; takes out the repeaters that the move makes
+ungated leaf of the clock tree whose registers stand within 20 ps of the
+mean arrival (``reset_leaf_window``; the nearest leaf alone stood 61 ps
+early on the base top of run 27); takes out the repeaters that the move makes
 local, and those on ``rst_n``; gives ``rst_n`` three strong repeaters from
 its input buffer to the synchronizer's gates; and repairs the setup of the
 cells on the reset's paths with every other cell and wire held. It also
@@ -152,20 +154,25 @@ synchronizer moved, and by 70 to 130 ps at 1.2 GHz, where the tag gates
 stand by their data 180 um west of the bank. At 1.2 GHz the ECO also
 repairs hold with a margin of 15 ps, since a rise at the start of the
 window reached the first synchronizer 1.4 ps inside its removal limit at
-FF at the sign-off of a layout made without it (run 26). The final tops
-are made from these layouts and keep the change.
+FF at the sign-off of a layout made without it (run 26). At 1.125 GHz the
+margin is 35 ps: the final engine of the write permit is clocked 14.8 ps
+before the base engine, which moves the final top's mean arrival with the
+engines flat by 13 ps, and the removal that the top's own sign-off held at
++7.4 ps fell to -11.8 ps flat (run 27). The final tops are made from these
+layouts and keep the change.
 
 The worst of the five groups (result valid, result registers, gate enable,
 ingress valid, top reset register) in ``check-reset-entry``, on each top's
-sign-off netlist and parasitics (run 26; the released layouts timed with
-the same constraints):
+sign-off netlist and parasitics: before the ECO on the layouts released
+before release 1.4 (run 26), and after it on the shipped layouts, those of
+release 1.5 at 1.125 GHz (run 27) and of release 1.4 at 1.2 GHz (run 26):
 
 ========================== ================ ================ ==================
-Top                        Released layout, Release 1.4,     Release 1.4,
+Top                        Before the ECO,  Shipped,         Shipped,
                            setup at edge A  setup at edge A  hold at edge A - 1
 ========================== ================ ================ ==================
-``citrine_pcl``            -506.8 ps        +37.0 ps         +181.9 ps
-``citrine_pcl_final``      -507.2 ps        +37.3 ps         +181.9 ps
+``citrine_pcl``            -506.8 ps        +46.8 ps         +186.9 ps
+``citrine_pcl_final``      -507.2 ps        +46.8 ps         +186.4 ps
 ``citrine_pcl_1200``       -579.3 ps        +29.3 ps         +117.4 ps
 ``citrine_pcl_final_1200`` -580.0 ps        +29.3 ps         +117.6 ps
 ========================== ================ ================ ==================
@@ -241,17 +248,25 @@ Layout 57 had the mean at 643.0 ps and the engines' clock pins at 411.7 to
 418.6 ps (run 12). The entry keeps its place against every engine in the
 smaller outline, so each engine's distance from it is unchanged.
 
-The result registers take their clock two buffers after the tree, through
+The result registers take their clock one buffer after the tree, through
 their clock gate's input, because their data comes from the column merges
 across half the die while their outputs keep about 200 ps of slack to the
 ports. They must stay within 5% of the period (44.4 ps) of the mean, the
 sign-off's limit for registers on port paths. Three buffers put them at
-+58 ps, over it (run 12). Each engine's insertion depends only on the
-engine's own layout, and the final engine's is within 6 ps of the base's
-(run 11).
++58 ps, over it (run 12), and on the engine of the write permit two put
+them at +55.7 ps from the mean with the engines flat (run 27). The tree
+step still places two, so that the top's repair sees the layout it was
+tuned on, and the reset ECO takes the one nearest the gate out of the
+routed layout (``result_clock_trim``), which leaves them within 30.6 ps.
+Each engine's insertion depends only on the engine's own layout. The
+final engine's was within 6 ps of the base's (run 11); with the write
+permit it is 14.8 ps earlier on the registers' mean at SS (230.1 against
+244.9 ps, run 27), which the reset ECO's hold margin covers (Reset's
+entry).
 
 Each figure is held by a check. The top's timing sign-off holds the port
-registers' spread (``port_skew``, at most 44.4 ps, 28.3 ps on layout 59) and
+registers' spread (``port_skew``, at most 44.4 ps, 28.3 ps on layout 59
+and 17.4 ps on the base top of run 27) and
 the clock-pin slew. ``check-clocks-top`` measures the insertion per corner
 with the engines flat and holds every port register within the same limit.
 ``check-clocks-engine`` reports the engine's own insertion and skew. The
@@ -459,8 +474,9 @@ edge keep their pins on track. The SRAMs take 20,365 um2. A first outline of
 284.58 um routed 1,904.5 um2 of cells at 45.1%, which gives a width of
 (1,904.5 / 0.51 + 20,365) / 86.40 = 278.9 um for 51%. The narrower outline
 added 2 to 4% of hold buffers, so the width is 5,175 sites, 279.45 um, where
-the engine routed at 51.6% (1,948.7 um2, run 05) and routes at 51.1% now
-(1,929.5 um2, run 06 onward). The final revision's area is derived under
+the engine routed at 51.6% (1,948.7 um2, run 05), at 51.1% (1,929.5 um2)
+from run 06 to run 26, and routes at 51.8% (1,957.0 um2) with the write
+permit (run 27). The final revision's area is derived under
 Final revision. The width comes out of the
 node channels, now 3.24, 2.97 and 2.70 um, while the leaf channels keep
 3.13 um because they hold the routing hot spots.
@@ -573,7 +589,8 @@ The routed base engine holds 1,929.5 um2 of cells in the outline's 3,779.5
 um2 of free area (51.1%), so the 56% allowed leaves 187 um2. Scan flops,
 buffering and hold repair grew the base from 1,191.3 um2 at synthesis to
 that routed area, 1.62 times, or 1.48 times without the taps, which the
-outline fixes.
+outline fixes. With the write permit the engine routes 1,957.0 um2 (51.8%,
+run 27).
 
 The trial synthesis of the final engine with a free ``offset2`` added 145.0
 um2 (run 10), which predicts 56.6% to 57.3% routed. A second field select
@@ -586,8 +603,8 @@ slack at level 5 in the routed base, less than that logic takes.
 
 Placed in the base floorplan, the final engine reads 48.0% against the
 base's 46.4% at the same stage, and 54.2% against 50.4% after the clock
-tree and global route, and routes at 54.2% (run 11), 1.8 points under the
-56% allowed.
+tree and global route, and routed at 54.2% (run 11), 1.8 points under the
+56% allowed; with the write permit it routes at 54.7% (run 27).
 
 Timing
 ~~~~~~

@@ -163,13 +163,50 @@ sign-off (run 09). The workload run measures
 1,000 results in 1,000 cycles of steady state and a latency of 24 cycles.
 
 Scan shift and a reset pulse shorter than two cycles are not exercised by
-the bench, and neither is a configuration write in flight at a reset. Test
-mode is entered with ``rst_n`` high and left during a reset, never released
-on its own; since release 1.4 the interface lets ``test_mode`` change only
-while ``rst_n`` is low, so the bench's entry is outside that rule, and the
-bench, locked for the change, keeps it. The RTL has no delays, so the header at edge 6 is always taken
-and a fall of ``rst_n`` late in a cycle never delays the result side. The checks allow
-both outcomes, but only one of each is seen.
+the bench, and neither is a configuration write in flight at a reset (the
+scan-reset bench below covers one such write). Test mode is entered and
+left while ``rst_n`` is low, never released on its own. The RTL has no
+delays, so the header at edge 6 is always taken and the fall of ``rst_n``
+inside its window gives one outcome only. The checks allow both outcomes,
+but only one of each is seen.
+
+Scan-reset bench
+----------------
+
+``citrine_pcl_scan_reset_tb`` (``tb/citrine_pcl_scan_reset_tb.sv``, run by
+``make bench-scan-reset`` on the base RTL and ``make
+bench-scan-reset-final`` on the final, both in ``make ci``) places
+``citrine_pcl`` once and drives a rule write in flight at a reset that opens
+a scan session. Each case resets the block, writes profile 0 as the
+identity profile, points engine *e*'s root at bucket *b*, fills the bucket's
+six slots and checks that a lookup with source X hits the old rule in slot
+*s*. It then sends the low half of a new rule for slot *s* (source Y, another
+action) at edge H - 2, a lookup at H - 1 and the high half at H, and lets
+``rst_n`` fall 4 to 71 ps after edge A - 1. ``test_mode`` and ``scan_en``
+are high together at one or two of edges A + 1 to A + 3 and low between
+them, and ``rst_n`` rises after edge A + 3. After the release the profile
+and the root are written again at edges 6 and 7, and lookups with source X
+and then Y must find exactly one of the two rules whole in slot *s*: the old
+one hit by X, or the new one hit by Y. The last step writes the slot again
+normally and checks it.
+
+H takes every edge from A - 18 to A - 12, with each of the six sets of scan
+edges, once with idle cycles from H + 1 to A - 1 and once with lookups
+there, so the bench has 84 cases, and *e*, *b* and *s* change from case to
+case. A result after the release other than the expected ones, an unknown
+result output, or a probe that gets no result fails the case. The bench
+prints one line a case and ends with ``PASS 84 cases``.
+
+On the RTL of release 1.4 it fails 8 of 84 cases on each revision, the ones
+where the high half's leaf write comes after a scan edge (H = A - 16 with
+scan at A + 1, H = A - 15 with scan at A + 2, each alone and with a second
+scan edge, idle and with traffic): both lookups miss, because the slot was
+written with the new high half and a low half that ``scan_en`` had loaded
+into the holding register. With the engines' write permit
+(Specification, Clock gating and test) it passes all 84 on
+both revisions (run 27). It runs in the RTL only: that shifting in the
+netlist never writes an SRAM follows from the permit's flops being out of
+the chains, which the layout's scan step reports, and is not simulated.
 
 Final revision
 --------------
