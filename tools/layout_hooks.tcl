@@ -31,3 +31,9 @@ proc repair_area_price {area_per_period} {
 proc route_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# whether repairs buffer nets against crosstalk where no timing aim asks for it (resets, block
+# inputs, wires over hardened blocks): 1 as by default, 0 not
+proc repair_noise_cures {on} {
+  set_signoff_parts -noise_cures $on
+}
