@@ -245,3 +245,13 @@ proc reroute_violations {report rounds args} {
   }
   return $left
 }
+
+# Where the layout says so, the top's repairs leave out the buffers against crosstalk on
+# nets into and over the engines, which no limit of the sign-off asks for. At the speed grade they put
+# about 9,500 buffers on 8,500 nets of the spine at the global route alone, where the setup repair
+# then starts 500 to 650 ps short.
+proc top_repair_settings {} {
+  if {[info exists ::top_noise_cures]} {
+    repair_noise_cures $::top_noise_cures
+  }
+}

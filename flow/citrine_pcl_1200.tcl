@@ -27,6 +27,13 @@ set merge_net_registers {u_merge.g_pair*_q* u_merge.g_half*_q* u_ingress.profile
 set scan_end_x 850.0
 
 # clock tree and repair
+# The repairs buffer no net against crosstalk where no timing aim asks for it (the nets into and over
+# the engines and rst_n), since the sign-off has no limit for it. At the global route those buffers
+# were about 9,500 on 8,500 nets of the spine (five times the top's own repair), chains of them on
+# the long merge, profile and result nets, and the setup repair started 500 to 650 ps short and
+# ended 90 to 210 ps short on every layout with the engines of the write permit; without them the
+# global route ends -7.5 ps short and the routed repair +31.3 ps clear (run 28).
+set top_noise_cures 0
 # the routed repair reads the port budgets again on extracted wires
 set routed_port_reference 1
 # the merge banks' clock gates and valid registers and the result bank's, on one branch

@@ -4,6 +4,7 @@ source flow/checks_top.tcl
 open_corners $::env(IN)
 bar_cells
 routing_setup
+top_repair_settings
 set_wire_rc -signal -layer $signal_estimate_layer
 set_max_fanout $max_fanout [current_design]
 

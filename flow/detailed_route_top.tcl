@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 open_corners $::env(IN)
 set_propagated_clock [all_clocks]
 routing_setup
+top_repair_settings
 
 # signals on M1 to M7; M8 and M9 carry the supply mesh alone
 set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter $route_iterations]

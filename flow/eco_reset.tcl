@@ -23,6 +23,7 @@ set out $::env(OUT_DIR)
 open_corners $::env(IN)
 set_propagated_clock [all_clocks]
 routing_setup
+top_repair_settings
 bar_cells
 
 set block [ord::get_db_block]
@@ -86,22 +87,110 @@ proc repeaters_below {net} {
   return $found
 }
 
-set syncs {u_reset_sync u_reset_sync_result}
-set repeated [list [[$block findBTerm rst_n] getNet] [layout_net u_reset_sync_result.clear_n]]
-foreach inst [$block getInsts] {
-  if {[string match "u_reset_sync_result.stage_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend repeated [[$inst findITerm QN] getNet]
+# the pairs of inverters right below a net whose first drives only the second, taken out with the
+# second's loads moved onto the net; returns how many
+proc inverter_pairs_below {net} {
+  set block [ord::get_db_block]
+  set pairs 0
+  foreach iterm [$net getITerms] {
+    set first [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$first getMaster] getName]]} {
+      continue
+    }
+    set middle [[$first findITerm Y] getNet]
+    if {$middle eq "NULL" || [llength [$middle getBTerms]]} {
+      continue
+    }
+    set seconds {}
+    foreach load [$middle getITerms] {
+      if {[$load getInst] eq $first} {
+        continue
+      }
+      if {![string match INV* [[[$load getInst] getMaster] getName]]} {
+        set seconds {}
+        break
+      }
+      lappend seconds [$load getInst]
+    }
+    if {![llength $seconds]} {
+      continue
+    }
+    foreach second $seconds {
+      set output [[$second findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $second} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        foreach bterm [$output getBTerms] {
+          $bterm disconnect
+          $bterm connect $net
+        }
+      }
+      odb::dbInst_destroy $second
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $middle
+    incr pairs
   }
+  return $pairs
+}
+
+# the repeaters on rst_n and on the result synchronizer's nets come out, buffers and pairs of
+# inverters alike, until none is left below them
+set syncs {u_reset_sync u_reset_sync_result}
+proc repeated_nets {} {
+  set block [ord::get_db_block]
+  set repeated [list [[$block findBTerm rst_n] getNet] [layout_net u_reset_sync_result.clear_n]]
+  foreach inst [$block getInsts] {
+    if {[string match "u_reset_sync_result.stage_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend repeated [[$inst findITerm QN] getNet]
+    }
+  }
+  return $repeated
 }
 set names {}
-foreach net $repeated {
-  set names [concat $names [repeaters_below $net]]
-}
-set names [lsort -unique $names]
-if {[llength $names]} {
-  remove_buffers {*}$names
+set pairs 0
+while {1} {
+  set found {}
+  foreach net [repeated_nets] {
+    set found [concat $found [repeaters_below $net]]
+  }
+  set found [lsort -unique $found]
+  if {[llength $found]} {
+    remove_buffers {*}$found
+    set names [concat $names $found]
+  }
+  # the buffers that stay are those that a port drives: pairs below them come out too
+  set collapsed 0
+  foreach net [repeated_nets] {
+    set below [list $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend below $output
+        }
+      }
+    }
+    foreach net_below $below {
+      incr collapsed [inverter_pairs_below $net_below]
+    }
+  }
+  if {!$collapsed} {
+    break
+  }
+  incr pairs $collapsed
 }
 puts "reset: [llength $names] repeaters taken out"
+if {$pairs} {
+  puts "reset: $pairs pairs of inverters taken out"
+}
 
 # Where the layout asks (result_clock_trim), that many of the delay buffers that the tree step put
 # ahead of the result registers' clock gate come out again, nearest the gate first, so that the

@@ -20,6 +20,7 @@ read_sdc $::env(SDC)
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 routing_setup
+top_repair_settings
 
 set block [ord::get_db_block]
 set db [ord::get_db]

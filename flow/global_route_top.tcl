@@ -6,6 +6,7 @@ open_corners $::env(IN)
 set_propagated_clock [all_clocks]
 bar_cells
 routing_setup
+top_repair_settings
 set_max_fanout $max_fanout [current_design]
 
 # the router must end without overflow, so a congested placement stops here; the reports are

@@ -4,6 +4,7 @@ source flow/checks_top.tcl
 open_stage $::env(IN)
 bar_cells
 routing_setup
+top_repair_settings
 set_wire_rc -signal -layer $signal_estimate_layer
 
 # a block of cells in rows from the spine's middle row plus row_offset, centred on x (dbu), at most
