@@ -102,6 +102,10 @@ if {[info exists eco_source_taps] && $eco_source_taps} {
         if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
           continue
         }
+        # a hold buffer delays its copy for the hold of the loads behind it: no tap lies beyond it
+        if {[string match hold* [$inst getName]]} {
+          continue
+        }
         set copy [[$inst findITerm Y] getNet]
         if {$copy eq "NULL"} {
           continue

@@ -30,12 +30,16 @@ set_load 10 $data_outputs
 
 # port budgets
 # the inputs leave top registers in the spine beside the engine edge, and the outputs
-# cross the top's pair merge before its registers, so the top keeps most of that cycle
+# cross the top's pair merge before its registers, so the top keeps most of that cycle. This
+# engine stands in the speed grade's top in place of the grade engine, so its outputs keep the
+# 520 ps that the grade engine leaves the top as laid out (its latest output, match_valid, 280 ps
+# after the mean arrival at SS); with 450 ps they came up to 82 ps later than the grade engine's and
+# the top's pair merge missed by 19.4 ps (run 28)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 180 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 450 $data_outputs
+set_output_delay {*}$outside -max 520 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # child-address step
