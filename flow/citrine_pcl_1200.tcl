@@ -34,6 +34,10 @@ set scan_end_x 850.0
 # ended 90 to 210 ps short on every layout with the engines of the write permit; without them the
 # global route ends -7.5 ps short and the routed repair +31.3 ps clear (run 28).
 set top_noise_cures 0
+# Without those buffers a net behind test_mode ran 140 um from one INVx1 to the reset synchronizer's
+# gates, 0.50 ns of slew at SS in the sign-off, over the 0.32 ns limit; the timer keeps no slew on
+# nets under case analysis, so the reset ECO repairs those nets with it lifted (run 28)
+set case_net_slews 1
 # the routed repair reads the port budgets again on extracted wires
 set routed_port_reference 1
 # the merge banks' clock gates and valid registers and the result bank's, on one branch

@@ -60,6 +60,35 @@ proc reset_entry {report} {
 
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 puts [format "reset: entry setup %.1f ps before the edit" [reset_entry $out/reset_before.rpt]]
+# The nets behind the ports that the constraints hold by case analysis (scan_en, test_mode) carry no
+# slew in the timer, so no repair of the flow sees them, while the sign-off checks their slews in every
+# mode. Where the layout asks (case_net_slews), those over their limit on the routed wires with the
+# case analysis lifted are found here, join the repair below and have their slews repaired with it
+# lifted.
+set case_ports {}
+set case_slew_nets {}
+if {[info exists case_net_slews] && $case_net_slews} {
+  set case_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $case_ports
+  set report $out/case_slews.rpt
+  report_check_types -max_slew -violators -digits 1 > $report
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      error "reset: no net at the slew violation $name"
+    }
+    lappend case_slew_nets [get_full_name $net]
+  }
+  close $handle
+  set case_slew_nets [lsort -unique $case_slew_nets]
+  set_case_analysis 0 $case_ports
+  puts "reset: [llength $case_slew_nets] nets over their slew limit with the case analysis lifted"
+}
+
 edit_session_open
 
 # the repeaters below a net, through any depth of buffers; a buffer that a port drives stays
@@ -587,6 +616,20 @@ dict for {name inst} $free {
     }
   }
 }
+# the nets found over their slew limit with the case analysis lifted, and their cells
+set case_nets 0
+foreach name $case_slew_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  incr case_nets
+  dict set free_nets $name 1
+  foreach iterm [$net getITerms] {
+    dict set free [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+
 set held {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -625,6 +668,16 @@ foreach net [concat [list [[$block findBTerm rst_n] getNet]] $chain_nets] {
   }
 }
 puts "reset: [llength $chain_cells] repeaters and [llength $chain_nets] nets of the chains held"
+if {$case_nets} {
+  # the estimate leaves the wires of nets under case analysis out, so it is made with it lifted
+  unset_case_analysis $case_ports
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 $case_ports
+  # placed and timed again, so that the timing repair works on the session's wires
+  set result [edit_session_place]
+  puts "reset: $case_nets nets behind the case-analysis ports repaired for slew: $result"
+}
 repair_area_price $eco_area_per_period
 repair_timing -setup -setup_margin $reset_setup_margin -skip_pin_swap
 # Where the layout names a margin (reset_hold_margin), rst_n's rise inside its window is also held
