@@ -23,7 +23,15 @@ foreach netlist $::env(CHECK_NETLISTS) {
 }
 link_design $::env(CHECK_TOP)
 
-# the port budgets count from the mean clock arrival once the tree is there
+foreach corner $corners {
+  set scene [string tolower $corner]
+  read_spef -corner $scene $::env(CHECK_SPEF_$corner)
+  foreach instance $::env(CHECK_BLOCK_INSTANCES) {
+    read_spef -corner $scene -path $instance $::env(CHECK_BLOCK_SPEF_$corner)
+  }
+}
+# the port budgets count from the mean clock arrival once the tree is there, which is measured on
+# the wires: the constraints are read after the parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
@@ -35,11 +43,4 @@ set_timing_derate -late 1.10 -cell_delay $srams
 set_timing_derate -early 1.10 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
-foreach corner $corners {
-  set scene [string tolower $corner]
-  read_spef -corner $scene $::env(CHECK_SPEF_$corner)
-  foreach instance $::env(CHECK_BLOCK_INSTANCES) {
-    read_spef -corner $scene -path $instance $::env(CHECK_BLOCK_SPEF_$corner)
-  }
-}
 puts "flat: loaded $::env(CHECK_TOP) with [llength $::env(CHECK_BLOCK_INSTANCES)] blocks at $corners"
