@@ -50,10 +50,7 @@ ci-floorplan: $(ENGINE_DIR)/place/placed.def
 	python3 scripts/check_floorplan.py --def $(ENGINE_DIR)/place/placed.def --settings flow/$(ENGINE).tcl \
 	  --report $(ENGINE_DIR)/place/report.txt --chains $(ENGINE_DIR)/scan/chains.txt
 
-# every level that this commit ships rebuilt to GDS and signed off, engine first, then the
-# project's own checks. The 1.2 GHz tops do not close on the engines of the write permit
-# (signoff/pending, write-permit-1200), so their engines are signed off here and the tops are not;
-# signoff-top-grade and signoff-top-final-grade still build and sign them off on their own.
+# every level rebuilt to GDS and signed off, engine first, then the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory signoff-engine
@@ -61,9 +58,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-engine-final
 	$(MAKE) --no-print-directory signoff-top-final
 	$(MAKE) --no-print-directory signoff-engine-grade
+	$(MAKE) --no-print-directory signoff-top-grade
 	$(MAKE) --no-print-directory signoff-engine-final-grade
+	$(MAKE) --no-print-directory signoff-top-final-grade
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-final
+	$(MAKE) --no-print-directory checks-grade
+	$(MAKE) --no-print-directory checks-final-grade
 
 # the final revision's engine in the base floorplan, to GDS and views, then its whole sign-off
 .PHONY: signoff-engine-final

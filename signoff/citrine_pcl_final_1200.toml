@@ -12,8 +12,8 @@ gds = "build/final_1200/citrine_pcl/final/final.gds"
 [frozen]
 start = "build/grade/citrine_pcl/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_10020_", "rebuffer28613", "remap14892", "remap15048", "remap28248", "remap28249", "remap28250", "remap28252", "remap28253", "remap28511", "remap28512", "remap28513", "remap28514", "remap28515", "remap28516", "remap28678", "remap28679", "remap28680", "remap28681", "remap28683", "remap28843", "remap28863", "remap28864", "capture_delay1", "capture_delay3", "capture_delay5", "capture_delay7", "capture_delay9", "capture_delay11", "capture_delay13", "capture_delay15", "capture_delay17", "capture_delay19", "capture_delay21", "capture_delay23", "clkbuf_leaf_0_clk", "clkbuf_leaf_1_clk", "clkbuf_leaf_2_clk", "clkbuf_leaf_3_clk", "clkbuf_leaf_5_clk", "clkbuf_leaf_6_clk", "u_config_decode.decoded_valid[0]$_SDFF_PP0_", "u_config_decode.decoded_valid[1]$_SDFF_PP0_", "u_config_decode.decoded_valid[2]$_SDFF_PP0_", "u_config_decode.decoded_valid[3]$_SDFF_PP0_", "u_config_decode.decoded_valid[4]$_SDFF_PP0_", "u_config_decode.decoded_valid[5]$_SDFF_PP0_", "u_config_decode.decoded_valid[6]$_SDFF_PP0_", "u_config_decode.decoded_valid[7]$_SDFF_PP0_", "u_egress.g_line[2].status_q[1]$_DFF_P_"]
-reason = "the final revision at 1.2 GHz keeps the speed grade top's pins, outline, placement and clock tree; under except are the grade top's gates and buffers that the ECO left without a load and swept (build/final_1200/citrine_pcl/final/eco_cells.txt lists them), so they are removed, not moved; the capture_delay buffers that clock the nine changed registers late, since their cones launch from header registers clocked about 80 ps after them, with those registers; and the engines' leaf clock buffers, sized down so that the final engine's registers are clocked as the grade engine's"
+except = ["_10192_", "_10193_", "_10194_", "_10196_", "_10197_", "_10198_", "_10200_", "_10201_", "_10203_", "_10213_", "load_slew16856", "load_slew6072", "rebuffer6199", "rebuffer6252", "rebuffer7475", "rebuffer7596", "rebuffer7963", "rebuffer8803", "remap18461", "remap18462", "remap19278", "remap19279", "remap19287", "remap19288", "remap7610", "remap7611", "remap7618", "remap7686", "remap7687", "remap7695", "remap7708", "remap8169", "remap8218", "remap8219", "remap8238", "remap8239", "remap8240", "remap8241", "remap8242", "remap8243", "remap8244", "remap8245", "remap8246", "remap8247", "remap8248", "remap8249", "remap8250", "remap8251", "remap8252", "remap8253", "remap8254", "remap8255", "remap8256", "remap8257", "remap8258", "remap8259", "remap8260", "capture_delay1", "capture_delay3", "capture_delay5", "capture_delay7", "capture_delay9", "capture_delay11", "capture_delay13", "capture_delay15", "u_config_decode.decoded_valid[0]$_SDFF_PP0_", "u_config_decode.decoded_valid[1]$_SDFF_PP0_", "u_config_decode.decoded_valid[2]$_SDFF_PP0_", "u_config_decode.decoded_valid[3]$_SDFF_PP0_", "u_config_decode.decoded_valid[4]$_SDFF_PP0_", "u_config_decode.decoded_valid[5]$_SDFF_PP0_", "u_config_decode.decoded_valid[6]$_SDFF_PP0_", "u_config_decode.decoded_valid[7]$_SDFF_PP0_", "u_egress.g_line[2].status_q[1]$_DFF_P_"]
+reason = "the final revision at 1.2 GHz keeps the speed grade top's pins, outline, placement and clock tree; under except are the grade top's gates and buffers that the ECO left without a load and swept (build/final_1200/citrine_pcl/final/eco_cells.txt lists them), so they are removed, not moved; and the capture_delay buffers that clock the nine changed registers late, since their cones launch from header registers clocked about 80 ps after them, with those registers"
 
 [[macro]]
 name = "fakeram_256x64"
