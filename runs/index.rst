@@ -46,6 +46,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
 27   top, final  sign-off OPEN  +23.7     0          +19.4     40 edges  0     3,372.9 (a)   r27_write_permit
      (1.125GHz)                 +22.4     0          +19.4     0         0     3,390.1 (a)
 27   top 1.2GHz  final (trials) -112.5    n/a        -10.7     n/a       n/a   n/a           r27_write_permit
+28   engines     sign-off PASS  +30.8     0          +9.4      9 edges   0     1,808.5 (a)   r28_grade_write_permit
+     1.2GHz                     +32.7     0          +13.0     14 edges  0     1,931.0 (a)
+28   top, final  sign-off OPEN  +27.3     0          +12.3     16 edges  0     2,937.9 (a)   r28_grade_write_permit
+     1.2GHz                     +20.3     0          +12.8     0         0     2,959.6 (a)
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -66,7 +70,11 @@ base and the final engine at 1.125 GHz), both tops at 1.125 GHz laid out
 again with the reset ECO and the final top's ECO on them, and three
 layouts of the speed grade's top on the new grade engine, none closed (the
 worst setup and hold of the last at its own final stage); its overflow counts gcell edges over the reduced capacity, none
-over the full). Area of run 01
+over the full). Run 28 lays out the four 1.2 GHz levels again with the
+write permit: the rows give the grade engine and the final engine at
+1.2 GHz, then the grade top and the final top at 1.2 GHz (the decoder's ECO
+on it); overflow counts gcell edges over the reduced capacity, none over
+the full. Area of run 01
 is the standard-cell area after synthesis, and (a) marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
@@ -89,3 +97,4 @@ where the reset ECO's cells stand in the base and grade tops).
 ``engine_write_permit.png`` and ``top_write_permit.png`` (run 27, the
 routed engine and the final base top) and
 ``top_write_permit_reset_eco_cells.png`` (run 27, the reset ECO's cells).
+``top_grade_write_permit.png`` (run 28, the routed grade top).

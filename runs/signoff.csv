@@ -15,18 +15,18 @@ citrine_pcl,timed_endpoints,15676
 citrine_pcl,wire_length_um,428695
 citrine_pcl_1200,bench_latency_cycles,24
 citrine_pcl_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_1200,cell_area_um2,3678.11
+citrine_pcl_1200,cell_area_um2,2937.86
 citrine_pcl_1200,core_area_um2,222035
 citrine_pcl_1200,die_area_um2,222035
 citrine_pcl_1200,excepted_endpoints,0
 citrine_pcl_1200,exceptions,4
-citrine_pcl_1200,hold_slack_ns,0.011314
+citrine_pcl_1200,hold_slack_ns,0.012292
 citrine_pcl_1200,period_ns,0.83333
-citrine_pcl_1200,power_mw,1202.33
-citrine_pcl_1200,setup_slack_ns,0.014053
-citrine_pcl_1200,synth_cells,8948
+citrine_pcl_1200,power_mw,1208.64
+citrine_pcl_1200,setup_slack_ns,0.027296
+citrine_pcl_1200,synth_cells,9162
 citrine_pcl_1200,timed_endpoints,15676
-citrine_pcl_1200,wire_length_um,528595
+citrine_pcl_1200,wire_length_um,494066
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
 citrine_pcl_final,cell_area_um2,3390.07
@@ -43,18 +43,18 @@ citrine_pcl_final,timed_endpoints,15676
 citrine_pcl_final,wire_length_um,433085
 citrine_pcl_final_1200,bench_latency_cycles,24
 citrine_pcl_final_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_final_1200,cell_area_um2,3699.02
+citrine_pcl_final_1200,cell_area_um2,2959.64
 citrine_pcl_final_1200,core_area_um2,222035
 citrine_pcl_final_1200,die_area_um2,222035
 citrine_pcl_final_1200,excepted_endpoints,0
 citrine_pcl_final_1200,exceptions,4
-citrine_pcl_final_1200,hold_slack_ns,0.008702
+citrine_pcl_final_1200,hold_slack_ns,0.012766
 citrine_pcl_final_1200,period_ns,0.83333
-citrine_pcl_final_1200,power_mw,1204.73
-citrine_pcl_final_1200,setup_slack_ns,0.013766
-citrine_pcl_final_1200,synth_cells,9255
+citrine_pcl_final_1200,power_mw,1214.43
+citrine_pcl_final_1200,setup_slack_ns,0.020335
+citrine_pcl_final_1200,synth_cells,9289
 citrine_pcl_final_1200,timed_endpoints,15676
-citrine_pcl_final_1200,wire_length_um,532826
+citrine_pcl_final_1200,wire_length_um,507758
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1790.02
@@ -72,19 +72,19 @@ pcl_engine,timed_endpoints,14067
 pcl_engine,wire_length_um,230080
 pcl_engine_1200,bench_latency_cycles,24
 pcl_engine_1200,bench_lookups_per_kcycle,1000
-pcl_engine_1200,cell_area_um2,1790.5
+pcl_engine_1200,cell_area_um2,1808.46
 pcl_engine_1200,core_area_um2,24144.5
 pcl_engine_1200,die_area_um2,24144.5
 pcl_engine_1200,excepted_endpoints,136
 pcl_engine_1200,exceptions,3
-pcl_engine_1200,hold_slack_ns,0.010796
+pcl_engine_1200,hold_slack_ns,0.009353
 pcl_engine_1200,max_delays_ns,0.68333
 pcl_engine_1200,period_ns,0.83333
-pcl_engine_1200,power_mw,146.932
-pcl_engine_1200,setup_slack_ns,0.037935
-pcl_engine_1200,synth_cells,7619
-pcl_engine_1200,timed_endpoints,14065
-pcl_engine_1200,wire_length_um,225911
+pcl_engine_1200,power_mw,148.163
+pcl_engine_1200,setup_slack_ns,0.030793
+pcl_engine_1200,synth_cells,7648
+pcl_engine_1200,timed_endpoints,14067
+pcl_engine_1200,wire_length_um,221975
 pcl_engine_final,bench_latency_cycles,24
 pcl_engine_final,bench_lookups_per_kcycle,1000
 pcl_engine_final,cell_area_um2,1899.56
@@ -102,15 +102,15 @@ pcl_engine_final,timed_endpoints,14391
 pcl_engine_final,wire_length_um,244628
 pcl_engine_final_1200,bench_latency_cycles,24
 pcl_engine_final_1200,bench_lookups_per_kcycle,1000
-pcl_engine_final_1200,cell_area_um2,1901.64
+pcl_engine_final_1200,cell_area_um2,1931.02
 pcl_engine_final_1200,core_area_um2,24144.5
 pcl_engine_final_1200,die_area_um2,24144.5
 pcl_engine_final_1200,excepted_endpoints,0
 pcl_engine_final_1200,exceptions,2
-pcl_engine_final_1200,hold_slack_ns,0.010281
+pcl_engine_final_1200,hold_slack_ns,0.01303
 pcl_engine_final_1200,period_ns,0.83333
-pcl_engine_final_1200,power_mw,147.169
-pcl_engine_final_1200,setup_slack_ns,0.048917
-pcl_engine_final_1200,synth_cells,8425
-pcl_engine_final_1200,timed_endpoints,14389
-pcl_engine_final_1200,wire_length_um,248025
+pcl_engine_final_1200,power_mw,148.936
+pcl_engine_final_1200,setup_slack_ns,0.032712
+pcl_engine_final_1200,synth_cells,8490
+pcl_engine_final_1200,timed_endpoints,14391
+pcl_engine_final_1200,wire_length_um,259004
