@@ -132,8 +132,8 @@ the edge after the fall's window and for hold at the edge that the window
 counts from, so that every result bit takes the reset at the same edge
 (``make checks``, ``check-reset-entry``). On the 1.125 GHz tops of release
 1.5 the fall meets edge A by +46.8 ps or more and edge A - 1 by +186.4 ps or
-more (run 27), and on the 1.2 GHz tops of release 1.4 by +29.3 ps and
-+117.4 ps or more (run 26); the specification gives each top's figures
+more (run 27), and on the 1.2 GHz tops of release 1.6 by +27.3 ps and
++154.0 ps or more (run 28); the specification gives each top's figures
 under Reset's entry.
 
 Scan and test mode
@@ -178,8 +178,12 @@ Power
 -----
 
 The power figures of the 1.125 GHz levels are those of each level's whole
-sign-off in run 27, on the layouts of release 1.5, and those of the 1.2 GHz
-levels come from run 26, on release 1.4's. The sign-off analyses the signed-off netlist with its TT
+sign-off in run 27, on the layouts of release 1.5. The 1.2 GHz columns of
+the tables below and the 1.2 GHz figures of this section are release
+1.4's (run 26) and were not taken again: on release 1.6's layouts (run 28)
+the whole sign-offs give totals of 148.2 mW for the grade engine,
+148.9 mW for the final engine at 1.2 GHz, 1,208.6 mW for the grade top and
+1,214.4 mW for the final top at 1.2 GHz, broken down in their reports. The sign-off analyses the signed-off netlist with its TT
 parasitics on the run test=workload, in mode func at corner TT, as its
 report states. Every pin's activity comes from that testbench run on the
 same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
@@ -299,35 +303,39 @@ Item                           Release 1.1 base         1.2 GHz grade
 test ports, 40% of the period  355.552 ps               333.332 ps
 ``rst_n``'s fall after the     100 ps                   75 ps
 mean clock arrival
-mean clock arrival, SS, flat   643.0 ps                 681.2 ps
-engines' clock inputs, flat    411.7 to 418.6 ps        423.5 to 437.5 ps
-port registers from the mean   28.3 ps (sign-off)       19.2 ps (sign-off, func)
-engine insertion               249.0 ps                 264.4 ps
+mean clock arrival, SS, flat   643.0 ps                 654.8 ps
+engines' clock inputs, flat    411.7 to 418.6 ps        403.5 to 419.2 ps
+port registers from the mean   28.3 ps (sign-off)       17.3 ps (sign-off, func)
+engine insertion               249.0 ps                 262.6 ps
 SRAM analysis power            3.0 and 5.0 mW           3.2 and 5.34 mW
-engine power (TT, workload)    137.7 mW                 146.9 mW
-block power (TT, workload)     1,122.6 mW               1,202.3 mW
-static drop, top worst rail    1.81%                    1.93%
-static drop, engine            0.346%                   0.334%
+engine power (TT, workload)    137.7 mW                 148.2 mW
+block power (TT, workload)     1,122.6 mW               1,208.6 mW
+static drop, top worst rail    1.81%                    1.94%
+static drop, engine            0.346%                   0.360%
 ============================== ======================== ========================
 
 The header input delay (400 ps) and the result output delay (355 ps) are
 the same absolute budgets, so the chip's paths to the block's ports keep
 their timing and only the internal margin shrinks. The grade's SDC
 differs from the base's only in the rows above; its shift constraints are
-the base's. The flat figures are the top timed with its engines flat
-(``make flat-report-grade``, run 22), each engine's clock input taken at
-its first clock buffer. The port registers' spread is the sign-off's of
-run 26, in which the registers that take ``rst_n`` count among them. The
-grade's tree is 38 ps later than release 1.1's on the mean, which the port
-budgets count from, so the chip's clock source sees a later block. Its worst port register stands 26.6 ps from the
-mean with the engines flat (the header valid) and the result registers
-at most 24.7 ps, within the 41.7 ps limit with 5 ps to spare (layout 88).
+the base's. The grade's figures are those of run 28's layouts (the engines'
+write permit). The flat figures are the top timed with its engines flat
+(``make flat-report-grade``), each engine's clock input taken at its first
+clock buffer. The port registers' spread is the sign-off's, in which the
+registers that take ``rst_n`` count among them. The grade's tree is 11.8 ps
+later than release 1.1's on the mean, which the port budgets count from,
+so the chip's clock source sees a later block. Its worst port register
+stands 23.9 ps from the mean with the engines flat (the ingress valid) and
+the result registers at most 1.5 ps, within the 41.7 ps limit with 5 ps to
+spare. With the engines flat, hold at FF from ``hdr_data[8]`` to its
+register misses by 0.5 ps (``check-flat-timing``, ``signoff/pending``); the top's own sign-off
+keeps +12.3 ps of hold.
 
 The grade's result registers stand in a bank 240 um west of their pins,
 not in the east column, and its scan chains end on them, so the paths from
 the result registers to ``res_*`` and from the chains' last flops to
-``scan_out`` run 240 um inside the block (+34.3 ps and +77.8 ps flat at
-SS against the output budgets). The engine's timing views carry its later
+``scan_out`` run 240 um inside the block (the result and test outputs keep
++18.4 ps flat at SS against the output budgets, on ``res_tag[11]``). The engine's timing views carry its later
 insertion, and the grade's top tree is balanced to them.
 
 Final revision at 1.2 GHz
@@ -400,9 +408,11 @@ Open items
   unchanged. At the sign-off's release bars, where nothing may stay open,
   both tops fail on that item alone (run 19); both engines pass them.
 - The speed grade's top shows the same ``drc`` markers inside its engines
-  and stays open on that item alone, and its merge paths move by up to
-  20.7 ps between layouts that differ only in placement density or the
-  placer's seed (runs 22 and 24).
+  (20,474 in run 28) and its sign-off stays open on that item alone. With
+  its engines flat, hold at FF from ``hdr_data[8]`` misses by 0.5 ps
+  (run 28). Its merge paths moved by up to 20.7 ps between layouts of
+  release 1.4 that differ only in placement density or the placer's seed
+  (runs 22 and 24).
 - The final top is the base top's layout with a functional ECO: its figures
   above are the base top's where the ECO leaves them (outline, pins, bumps,
   clock tree, budgets), and run 18 gives its own timing and drop.

@@ -165,7 +165,7 @@ The worst of the five groups (result valid, result registers, gate enable,
 ingress valid, top reset register) in ``check-reset-entry``, on each top's
 sign-off netlist and parasitics: before the ECO on the layouts released
 before release 1.4 (run 26), and after it on the shipped layouts, those of
-release 1.5 at 1.125 GHz (run 27) and of release 1.4 at 1.2 GHz (run 26):
+release 1.5 at 1.125 GHz (run 27) and of release 1.6 at 1.2 GHz (run 28):
 
 ========================== ================ ================ ==================
 Top                        Before the ECO,  Shipped,         Shipped,
@@ -173,8 +173,8 @@ Top                        Before the ECO,  Shipped,         Shipped,
 ========================== ================ ================ ==================
 ``citrine_pcl``            -506.8 ps        +46.8 ps         +186.9 ps
 ``citrine_pcl_final``      -507.2 ps        +46.8 ps         +186.4 ps
-``citrine_pcl_1200``       -579.3 ps        +29.3 ps         +117.4 ps
-``citrine_pcl_final_1200`` -580.0 ps        +29.3 ps         +117.6 ps
+``citrine_pcl_1200``       -579.3 ps        +27.8 ps         +154.5 ps
+``citrine_pcl_final_1200`` -580.0 ps        +27.3 ps         +154.0 ps
 ========================== ================ ================ ==================
 
 Clock gating and test
@@ -627,7 +627,22 @@ outlines. It is built as two levels of its own, ``pcl_engine_1200`` and
 ``citrine_pcl_1200``, beside the released ones, which stay as they are. Each
 has its own constraints (``constraints/pcl_engine_1200``,
 ``constraints/citrine_pcl_1200``), layout settings and sign-off
-configuration. Only the period and the bounds that follow from it change:
+configuration.
+
+The levels shipped since release 1.6 are run 28's, with the engines' write
+permit. The grade top's repairs put no buffers against crosstalk where no
+timing aim asks for them (``top_noise_cures``): at the global route those
+buffers were about 9,500 on 8,500 nets of the spine, chains of them on the
+long merge, profile and result nets, and the global route's repair ended
+84 to 211 ps short on every layout with the permit's engines (run 28),
+while without them it closes
+with +27.3 ps at its sign-off. Its reset ECO then repairs the slew of the
+nets behind the case-analysis ports (``case_net_slews``), which the
+timer does not see and those buffers had covered. Where the figures below
+name layouts 72 and 88 or runs 20 to 26, they are those of release 1.4's
+levels and were not taken again on run 28's.
+
+Only the period and the bounds that follow from it change:
 
 ============================================ =============== ===============
 Item                                         1.125 GHz       1.2 GHz
@@ -962,7 +977,16 @@ grade's period, modes, corners, port budgets, outlines, pins, SRAM power and
 top layout. The engine has constraints of its own
 (``constraints/pcl_engine_final_1200``); the top uses the grade top's, and
 the synthesis from which its ECO takes the changed cones adds one bound
-(``constraints/citrine_pcl_final_1200/cones.sdc``).
+(``constraints/citrine_pcl_final_1200/cones.sdc``). The engine's outputs keep
+520 ps before the top's capture, 70 ps more than the grade engine's own
+constraints ask and what the grade engine as laid out leaves the top (its
+latest output 280 ps after the mean arrival at SS), so that it stands in the
+grade engine's place; with 450 ps its outputs came up to 82 ps later than
+the grade engine's on run 28's grade top, and the pair merge missed by
+19.4 ps. A BUFx12f ahead of its clock root holds its registers within
+4 ps of the grade engine's insertion at the clock-tree step. The ECO's
+cones read the grade top's copies of the header bits short of any hold
+buffer (run 28).
 
 Budget at 833.33 ps
 ~~~~~~~~~~~~~~~~~~~
