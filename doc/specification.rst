@@ -638,7 +638,7 @@ long merge, profile and result nets, and the global route's repair ended
 while without them it closes
 with +27.3 ps at its sign-off. Its reset ECO then repairs the slew of the
 nets behind the case-analysis ports (``case_net_slews``), which the
-timer does not see and those buffers had covered. Where the figures below
+timer does not see; one of them broke its slew limit without those buffers. Where the figures below
 name layouts 72 and 88 or runs 20 to 26, they are those of release 1.4's
 levels and were not taken again on run 28's.
 

@@ -36,17 +36,19 @@ the permit's abstract and timing views           -144.5 ps     9,798
 The two abstracts differ only in the edge detail of the obstructions, and
 either view alone moved the result by about 100 ps, so no property of the
 new engine causes the miss: the top's repair at global route is unstable.
-On the grade top (the permit's views and netlist, as run 27's third layout,
-which this run reproduced at -112.5 ps) the global-route stage's slew and
-load repair put 9,798 buffers on 8,753 nets, and the timing repair then
-started 525 to 645 ps short and ended 84 to 211 ps short. Those buffers
-answer the repair's own crosstalk estimate on 8,198 nets into or over the
-engines, which the place-and-route tool buffers by default although no
-timing aim asks for it and the sign-off has no limit for it. In the
-21.6 um spine they form chains of 20 and more repeaters on the long merge,
-profile and result nets (the worst path of run 27's third layout runs
-through 20). A stage that adds that many cells on the crowded nets ends
-where small changes put it. Raising the price of area that the repair may
+The grade top itself (the permit's views and netlist, as run 27's third
+layout, which this run reproduced at -149.4 ps at global route and
+-112.5 ps at its end) behaves alike. On these layouts the global-route
+stage's slew and load repair put 9,483 to 9,798 buffers on 8,467 to 8,753
+nets, the timing repair then started 525 to 645 ps short, and the stage
+ended 47 to 211 ps short. Those buffers answer the repair's own crosstalk
+estimate on about 8,200 nets into or over the engines (8,198 on the layout
+of the table's last row), which the place-and-route tool buffers by
+default although no timing aim asks for it and the sign-off has no limit
+for it. In the 21.6 um spine they form chains of repeaters on the long
+merge, profile and result nets (run 27 found the profile select behind 20
+of them). A stage that adds that many cells on the crowded nets ends where
+small changes put it. Raising the price of area that the repair may
 pay for speed (20% of area for 1% of the period, as the ECOs do) did not
 help: -211.5 ps at global route.
 
@@ -57,8 +59,8 @@ The grade top's settings set ``top_noise_cures 0`` (commit 9e72518), which
 every top stage and both ECOs apply through ``top_repair_settings``: the
 repairs put no buffers against crosstalk where no limit asks for them. On
 the grade top the global-route stage then adds 213 repair buffers and ends
-at -7.5 ps, and the routed repair at +31.3 ps with +1.8 ps of hold in the
-flow's own timing. The base top does not set it and rebuilt byte for byte
+at -7.5 ps, and the routed repair at +31.3 ps of setup and +15.2 ps of hold
+in the flow's own timing. The base top does not set it and rebuilt byte for byte
 (``final.def`` 2fd82836, ``route/routed.odb`` cab00942, as in run 27).
 
 With fewer buffers the repair drove ``rst_n`` past its port buffer through
@@ -71,8 +73,8 @@ port buffer and the synchronizer's nets too. On the grade top it takes out
 
 The first whole sign-off of that layout failed ``electrical``: a net behind
 ``test_mode`` ran 140 um from one INVx1 to the reset synchronizer's gates,
-with 0.50 ns of slew at SS against the 0.32 ns limit (5 pins). The crosstalk
-buffers had covered it. The timer keeps no slew on nets under case
+with 0.50 ns of slew at SS against the 0.32 ns limit (5 pins). Release 1.4's
+grade top, with the crosstalk buffers, passed that check. The timer keeps no slew on nets under case
 analysis and the estimate leaves their wires out, so no repair of the flow
 saw it. Where the layout sets ``case_net_slews`` (the grade top), the reset
 ECO now lists the nets over their slew limit on the routed wires with the
