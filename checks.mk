@@ -41,6 +41,7 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP)/scan/chains.txt
         compare-engines compare-engines-negative check-handoff-sdc-negative check-eco-proof check-eco-proof-negative \
         check-clocks-spare-negative compare-engines-grade compare-engines-grade-negative \
         checks-final-grade compare-engines-final-grade compare-engines-final-grade-negative check-clock-targets-negative \
+        check-engine-insertion check-engine-insertion-negative \
         flat-report flat-report-grade flat-report-final-grade flat-report-final-engine-grade-top
 
 # the checks of each level, then those of the project as a whole
@@ -68,7 +69,7 @@ checks-grade: compare-engines-grade
 # constraints, its top the grade top's layout with the ECO (so the top's scan chains are the grade
 # top's) under the grade top's constraints, the port registers held a spare inside the limit; then its
 # engine's pins against the base engine's
-checks-final-grade: compare-engines-final-grade
+checks-final-grade: compare-engines-final-grade check-engine-insertion
 	@$(MAKE) --no-print-directory $(CHECKS_LEVELS) CHECK_ROOT=build/checks/final_1200 CHECK_BUILD=build/final_1200 \
 	  CHECK_ENGINE=build/final_1200/pcl_engine CHECK_TOP=build/final_1200/citrine_pcl \
 	  CHECK_ENGINE_SIGNOFF=build/signoff/pcl_engine_final_1200 CHECK_TOP_SIGNOFF=build/signoff/citrine_pcl_final_1200 \
@@ -80,7 +81,8 @@ checks-negative: check-scan-negative check-xprop-negative check-slvt-negative ch
                  check-clocks-negative check-channels-negative check-engine-gds-negative check-flat-timing-negative \
                  compare-engines-negative check-handoff-sdc-negative check-eco-proof-negative \
                  check-clocks-spare-negative compare-engines-grade-negative compare-engines-final-grade-negative \
-                 check-clock-targets-negative check-reset-entry-negative
+                 check-clock-targets-negative check-reset-entry-negative \
+                 check-engine-insertion-negative
 
 # the reset's entry: the fall of rst_n, from both ends of its window, to the result valid, every result
 # register, their gate's enable, the ingress valid and the top reset register, against edge A at SS and
@@ -317,19 +319,41 @@ compare-engines-final-grade-negative:
 	@$(CHECK_NEGATIVE) --expect "1 moved, added or removed" -- $(COMPARE_FINAL_GRADE) \
 	  --final-lef $(CHECK_ROOT)/negative/moved_pin_final_grade.lef
 
-# The final engine at 1.2 GHz is held to the grade engine's clock insertion in its clock-tree step.
-# Built with the grade engine's skew bound, its tree is 28 ps early, and the step must stop.
+# The grade engine is held to release 1.4's clock insertion in its clock-tree step. Built with the
+# base engine's skew bound, its tree is 37 ps early, and the step must stop.
 CLOCK_TARGETS_NEGATIVE := $(CHECK_ROOT)/negative/clock_targets
-check-clock-targets-negative: $(FINAL_GRADE_ENGINE_DIR)/place/placed.odb
+check-clock-targets-negative: $(GRADE_ENGINE_DIR)/place/placed.odb
 	@mkdir -p $(CLOCK_TARGETS_NEGATIVE)
-	@printf 'source $(FINAL_GRADE_ENGINE_SETTINGS)\nset clock_max_skew 25\n' > $(CLOCK_TARGETS_NEGATIVE)/settings.tcl
-	@$(CHECK_NEGATIVE) --expect "registers at 259.9 ps on average and [0-9.]+ ps latest, over 5.0 ps from the targets" -- \
-	  sh -c 'export DESIGN=$(ENGINE) FLOW_SETTINGS=$(CLOCK_TARGETS_NEGATIVE)/settings.tcl SDC=$(FINAL_GRADE_ENGINE_SDC) \
-	    IN=$(FINAL_GRADE_ENGINE_DIR)/place/placed.odb OUT_DB=$(CLOCK_TARGETS_NEGATIVE)/cts.odb OUT_DIR=$(CLOCK_TARGETS_NEGATIVE) \
-	    NETLIST=$(FINAL_GRADE_ENGINE_DIR)/place/placed.odb BUILD_DIR=$(FINAL_GRADE_ENGINE_DIR) \
-	    BUILD_ROOT=$(abspath $(FINAL_GRADE_DIR)) && ($(call layout,flow/clock_tree.tcl,$(CLOCK_TARGETS_NEGATIVE)/cts.log)) \
+	@printf 'source $(GRADE_ENGINE_SETTINGS)\nset clock_max_skew 25\n' > $(CLOCK_TARGETS_NEGATIVE)/settings.tcl
+	@$(CHECK_NEGATIVE) --expect "registers at 250.7 ps on average and [0-9.]+ ps latest, over 5.0 ps from the targets" -- \
+	  sh -c 'export DESIGN=$(ENGINE) FLOW_SETTINGS=$(CLOCK_TARGETS_NEGATIVE)/settings.tcl SDC=$(GRADE_ENGINE_SDC) \
+	    IN=$(GRADE_ENGINE_DIR)/place/placed.odb OUT_DB=$(CLOCK_TARGETS_NEGATIVE)/cts.odb OUT_DIR=$(CLOCK_TARGETS_NEGATIVE) \
+	    NETLIST=$(GRADE_ENGINE_DIR)/place/placed.odb BUILD_DIR=$(GRADE_ENGINE_DIR) \
+	    BUILD_ROOT=$(abspath $(GRADE_DIR)) BASE_FLOORPLAN=$(GRADE_BASE_FLOORPLAN) \
+	    && ($(call layout,flow/clock_tree.tcl,$(CLOCK_TARGETS_NEGATIVE)/cts.log)) \
 	    > /dev/null && echo "check-clock-targets: PASS" \
 	    || { sed -n "s/^Error: .*clock tree: /check-clock-targets: FAIL /p" $(CLOCK_TARGETS_NEGATIVE)/cts.log; exit 1; }'
+
+# The final engine at 1.2 GHz takes the grade engine's place on the grade top's tree: its registers'
+# mean and latest clock arrival at SS, on both engines' layouts as their sign-off runs exported them,
+# each within 5 ps of the grade engine's. The negative copy gives its clock root's delay cell the
+# slowest flavour, which clocks the whole engine about 14 ps later.
+CHECK_ENGINE_INSERTION = python3 scripts/check_engine_insertion.py \
+  --spef-dir build/signoff/pcl_engine_final_1200/parasitics --sdc $(FINAL_GRADE_ENGINE_SDC) \
+  --reference-netlist build/signoff/pcl_engine_1200/layout/final.v \
+  --reference-spef-dir build/signoff/pcl_engine_1200/parasitics --reference-sdc $(GRADE_ENGINE_SDC) \
+  --label "pcl_engine_final_1200 against pcl_engine_1200" --layout $(CHECK_TIMER)
+
+check-engine-insertion:
+	@$(CHECK_ENGINE_INSERTION) --netlist build/signoff/pcl_engine_final_1200/layout/final.v \
+	  --work $(CHECK_ROOT)/engine_insertion
+
+check-engine-insertion-negative:
+	@mkdir -p $(CHECK_ROOT)/negative
+	@python3 scripts/check_bad_copy.py slow-clock-root build/signoff/pcl_engine_final_1200/layout/final.v \
+	  $(CHECK_ROOT)/negative/slow_clock_root.v
+	@$(CHECK_NEGATIVE) --expect "over it: mean, latest register" -- $(CHECK_ENGINE_INSERTION) \
+	  --netlist $(CHECK_ROOT)/negative/slow_clock_root.v --work $(CHECK_ROOT)/negative/engine_insertion
 
 # the final top's patched netlist is proved equal to the final RTL, and a patch with one changed
 # endpoint left out is not

@@ -22,6 +22,36 @@ if {[info exists clock_root_delay_cell]} {
 }
 set_propagated_clock [all_clocks]
 
+# Where the layout names a reach (clock_far_leaf_reach, um), a leaf buffer of the tree that has a sink
+# farther than that from it takes the strongest clock buffer: the placement estimate times such a
+# wire well, but routed it is longer and slower, and its registers are clocked the latest
+if {[info exists clock_far_leaf_reach]} {
+  set strongest [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [$inst getMaster] eq $strongest} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set sink [[$iterm getInst] getBBox]
+      set reach [expr {max($reach, abs(([$sink xMin] + [$sink xMax]) / 2 - $x) + abs(([$sink yMin] + [$sink yMax]) / 2 - $y))}]
+    }
+    if {$reach > [dbu $clock_far_leaf_reach]} {
+      lappend resized "[$inst getName] ([[$inst getMaster] getName], [format %.1f [microns $reach]] um)"
+      $inst swapMaster $strongest
+    }
+  }
+  puts "clock tree: [llength $resized] leaf buffers reach farther than $clock_far_leaf_reach um and take [$strongest getName]: $resized"
+  detailed_placement
+}
+
 proc sta_pin {iterm} {
   return [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }

@@ -5,15 +5,17 @@ source flow/pcl_engine_1200.tcl
 # clock tree
 # The final top keeps the grade top's tree, which reads the engines' insertion from the grade
 # engine's views, so this engine's registers are clocked as the grade engine's: mean and latest
-# register at SS as the clock-tree step estimates them on the grade engine (289.0 and 299.2 ps),
-# each within 5 ps. The builder's result moves in steps of 10 to 50 ps with the skew bound. Bound
-# to 19 or 20 ps it lands within 4 ps, but with 361 buffers, and its hold repair on the scan paths
-# then took the engine to 56.8%, over the 56% allowed; at 21 to 23 ps it is 14 ps early on both.
-# Bound to 27 ps, one buffer ahead of the root moves the whole tree. With the outputs held to 520 ps
-# (constraints) a BUFx8 there put the registers at 298.0 and 312.0 ps and a BUFx16f at 293.4 and
-# 307.4 ps; a BUFx12f puts them at 288.3 and 302.4 ps, within 4 ps of both (run 28).
+# register at SS within 5 ps of the grade engine's at the sign-off (make checks-final-grade,
+# check-engine-insertion). The clock-tree step's estimate from placement follows the sign-off's mean
+# but not its latest register, so this level sets no estimate targets. The builder's result moves in
+# steps of 10 to 50 ps with the skew bound; bound to 27 ps, one delay cell ahead of the root moves the
+# whole tree. With a BUFx12f there (LVT) the latest register, 39 um from a BUFx4 leaf buffer, came
+# 20.3 ps after the grade engine's at the sign-off, which the estimate had put within 4 ps (run 28).
+# Leaf buffers that reach farther than 38 um take the strongest clock buffer, which brings that
+# register into the tail of the others and, with the stronger leaves loading the tree, puts the mean
+# 7 ps later; the SLVT BUFx12f then puts the mean 4.2 ps before the grade engine's and the latest
+# register 0.4 ps after it (run 29).
 set clock_max_skew 27
-set clock_root_delay_cell BUFx12f_ASAP7_75t_L
-set clock_mean_target 289.0
-set clock_latest_target 299.2
-set clock_target_tolerance 5.0
+set clock_root_delay_cell BUFx12f_ASAP7_75t_SL
+set clock_far_leaf_reach 38
+unset -nocomplain clock_mean_target clock_latest_target clock_target_tolerance

@@ -102,15 +102,15 @@ pcl_engine_final,timed_endpoints,14391
 pcl_engine_final,wire_length_um,244628
 pcl_engine_final_1200,bench_latency_cycles,24
 pcl_engine_final_1200,bench_lookups_per_kcycle,1000
-pcl_engine_final_1200,cell_area_um2,1931.02
+pcl_engine_final_1200,cell_area_um2,1942.36
 pcl_engine_final_1200,core_area_um2,24144.5
 pcl_engine_final_1200,die_area_um2,24144.5
 pcl_engine_final_1200,excepted_endpoints,0
 pcl_engine_final_1200,exceptions,2
-pcl_engine_final_1200,hold_slack_ns,0.01303
+pcl_engine_final_1200,hold_slack_ns,0.010207
 pcl_engine_final_1200,period_ns,0.83333
-pcl_engine_final_1200,power_mw,148.936
-pcl_engine_final_1200,setup_slack_ns,0.032712
+pcl_engine_final_1200,power_mw,149.09
+pcl_engine_final_1200,setup_slack_ns,0.034092
 pcl_engine_final_1200,synth_cells,8490
 pcl_engine_final_1200,timed_endpoints,14391
-pcl_engine_final_1200,wire_length_um,259004
+pcl_engine_final_1200,wire_length_um,258682

@@ -66,9 +66,22 @@ def two_references(source, target):
     sys.exit(f"check_bad_copy.py: no referenced input delay in {source}")
 
 
+def slow_clock_root(source, target):
+    """Give the delay cell ahead of a block's clock root its slowest flavour (RVT), which clocks every
+    register of the block later."""
+    text = open(source).read()
+    changed, count = re.subn(r"^(\s*)BUFx12f_ASAP7_75t_(?:L|SL)(\s+clock_root_delay\w*\s*\()",
+                             r"\g<1>BUFx12f_ASAP7_75t_R\g<2>", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"check_bad_copy.py: {count} BUFx12f clock root delay cells in {source}, not one")
+    open(target, "w").write(changed)
+    print(f"{target}: clock root delay cell BUFx12f_ASAP7_75t_R")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine", "move-pin", "two-references"))
+    parser.add_argument("kind", choices=("cut-scan-enable", "shorten-period", "shape-in-engine", "move-pin", "two-references",
+                                         "slow-clock-root"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--period")
@@ -78,6 +91,8 @@ def main():
         cut_scan_enable(args.source, args.target)
     elif args.kind == "two-references":
         two_references(args.source, args.target)
+    elif args.kind == "slow-clock-root":
+        slow_clock_root(args.source, args.target)
     elif args.kind == "move-pin":
         move_pin(args.source, args.target)
     elif args.kind == "shape-in-engine":
