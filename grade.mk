@@ -131,8 +131,50 @@ $(eval $(call grade_stage,$(TOP),place,flow/place_top.tcl,$(GRADE_TOP_DIR)/scan/
 $(eval $(call grade_stage,$(TOP),cts,flow/clock_tree_top.tcl,$(GRADE_TOP_DIR)/place/placed.odb,cts.odb,$(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
 $(eval $(call grade_stage,$(TOP),route,flow/global_route_top.tcl,$(GRADE_TOP_DIR)/cts/cts.odb,global.odb,$(GRADE_TOP_CHECKS),$(GRADE_TOP_LAYOUT_SDC)))
 $(eval $(call grade_stage,$(TOP),route,flow/detailed_route_top.tcl,$(GRADE_TOP_DIR)/route/global.odb,routed.odb,flow/checks_top.tcl,$(GRADE_TOP_LAYOUT_SDC)))
+# the header inputs' hold repaired on the routed top against the top timed with the engines flat:
+# the routed top's and the grade engine's netlists and wires, the register that the port budgets
+# then count from, and the ECO that repairs against it
+GRADE_ENGINE_FLAT := $(GRADE_ENGINE_DIR)/flat/$(ENGINE)
+$(GRADE_ENGINE_FLAT).inputs: FORCE | $(GRADE_ENGINE_DIR)/final/final.odb
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GRADE_ENGINE_DIR)/final/final.odb flow/flat_parts.tcl $(FLOW_COMMON) flow/$(ENGINE).tcl \
+	  $(GRADE_ENGINE_SETTINGS) "tools=$(TOOL_VERSIONS)"
+$(GRADE_ENGINE_FLAT).spef: $(GRADE_ENGINE_FLAT).inputs
+	@echo "[$(GRADE_ENGINE)] netlist and wires for flat timing"
+	@export DESIGN=$(ENGINE) FLOW_SETTINGS=$(GRADE_ENGINE_SETTINGS) IN=$(GRADE_ENGINE_DIR)/final/final.odb OUT_DIR=$(@D) && \
+	  $(call layout,flow/flat_parts.tcl,$(@D)/flat_parts.log)
+
+GRADE_HOLD_DIR := $(GRADE_TOP_DIR)/hold
+$(GRADE_HOLD_DIR)/routed.odb.inputs: FORCE | $(GRADE_TOP_DIR)/route/routed.odb $(GRADE_ENGINE_FLAT).spef
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GRADE_TOP_DIR)/route/routed.odb $(GRADE_ENGINE_FLAT).spef $(GRADE_ENGINE_FLAT).v flow/flat_parts.tcl \
+	  flow/flat_reference.tcl scripts/check_flat_design.tcl flow/eco_hold.tcl $(GRADE_TOP_CHECKS) $(FLOW_COMMON) \
+	  flow/$(TOP).tcl $(GRADE_TOP_SETTINGS) $(GRADE_TOP_SDC) "tools=$(TOOL_VERSIONS)"
+$(GRADE_HOLD_DIR)/routed.odb: $(GRADE_HOLD_DIR)/routed.odb.inputs
+	@echo "[$(GRADE_TOP)] hold: flow/flat_reference.tcl, flow/eco_hold.tcl"
+	@$(call grade_flat_reference,$(GRADE_TOP_DIR)/route/routed.odb,$(@D)/before)
+	@export DESIGN=$(TOP) FLOW_SETTINGS=$(GRADE_TOP_SETTINGS) SDC=$(GRADE_TOP_SDC) IN=$(GRADE_TOP_DIR)/route/routed.odb \
+	  OUT_DB=$@ OUT_DIR=$(@D) BUILD_DIR=$(GRADE_TOP_DIR) BUILD_ROOT=$(abspath $(GRADE_DIR)) \
+	  FLAT_REFERENCE=$(@D)/before/reference.txt && \
+	  $(call layout,flow/eco_hold.tcl,$(@D)/hold.log)
+	@$(call grade_flat_reference,$@,$(@D)/after)
+	@grep -h "^flat: " $(@D)/before/reference.log $(@D)/after/reference.log
+
+# grade_flat_reference TOP_DB FOLDER: the top's netlist and wires, timed with the grade engine's flat
+define grade_flat_reference
+mkdir -p $(2) && \
+export DESIGN=$(TOP) FLOW_SETTINGS=$(GRADE_TOP_SETTINGS) IN=$(1) OUT_DIR=$(2) BUILD_DIR=$(GRADE_TOP_DIR) \
+  BUILD_ROOT=$(abspath $(GRADE_DIR)) && \
+$(call layout,flow/flat_parts.tcl,$(2)/flat_parts.log) && \
+export CHECK_TOP=$(TOP) CHECK_NETLISTS="$(2)/$(TOP).v $(GRADE_ENGINE_FLAT).v" CHECK_SDC=$(GRADE_TOP_SDC) \
+  CHECK_CORNERS="SS FF" CHECK_BLOCK_INSTANCES="$$(python3 scripts/engine_instances.py $(2)/$(TOP).v $(ENGINE))" \
+  CHECK_SPEF_SS=$(2)/$(TOP).spef CHECK_SPEF_FF=$(2)/$(TOP).spef \
+  CHECK_BLOCK_SPEF_SS=$(GRADE_ENGINE_FLAT).spef CHECK_BLOCK_SPEF_FF=$(GRADE_ENGINE_FLAT).spef OUT_FILE=$(2)/reference.txt && \
+$(call layout,flow/flat_reference.tcl,$(2)/reference.log)
+endef
+
 # the reset's entry timed and repaired on the routed top, then fill
-$(eval $(call grade_stage,$(TOP),reset,flow/eco_reset.tcl,$(GRADE_TOP_DIR)/route/routed.odb,routed.odb,$(GRADE_TOP_CHECKS)))
+$(eval $(call grade_stage,$(TOP),reset,flow/eco_reset.tcl,$(GRADE_HOLD_DIR)/routed.odb,routed.odb,$(GRADE_TOP_CHECKS)))
 $(eval $(call grade_stage,$(TOP),final,flow/finish_top.tcl,$(GRADE_TOP_DIR)/reset/routed.odb,final.odb,$(GRADE_TOP_CHECKS)))
 
 $(GRADE_TOP_DIR)/place/placed.def: $(GRADE_TOP_DIR)/place/placed.odb

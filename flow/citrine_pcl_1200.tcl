@@ -67,3 +67,15 @@ set merge_banks {
 # removal limit at FF at the sign-off, where the reset ECO's own timing gave +3.3 ps: the ECO keeps
 # that removal 15 ps clear, as the other hold repairs
 set reset_hold_margin 15
+# With the engines flat their registers join the mean clock arrival, so the port budgets count from
+# another register than in the top's own timing, clocked earlier at FF: on run 28's layout the header
+# inputs kept -0.5 ps of hold at FF flat (check-flat-timing) and at least +12.3 ps at the top's own
+# sign-off. The hold ECO (flow/eco_hold.tcl) repairs them against the flat timing, in which the layout
+# tool's extraction read that layout's header hold 5.5 ps better than the sign-off's (+5.0 ps); its
+# margin of 15 ps, as the other hold repairs, covers that and leaves about 10 ps at the sign-off.
+set flat_hold_margin 15
+# The header registers are clocked after that register at FF and before it at SS, so a header input's
+# window is narrow: the hold buffers keep 20 ps of setup at SS on the same paths. With no such bound
+# the repair put 460 buffers on the header inputs and left hdr_data[190] -0.2 ps short of setup at SS
+# with the engines flat (run 29).
+set flat_hold_setup_margin 20
