@@ -74,8 +74,11 @@ set reset_hold_margin 15
 # tool's extraction read that layout's header hold 5.5 ps better than the sign-off's (+5.0 ps); its
 # margin of 15 ps, as the other hold repairs, covers that and leaves about 10 ps at the sign-off.
 set flat_hold_margin 15
-# The header registers are clocked after that register at FF and before it at SS, so a header input's
-# window is narrow: the hold buffers keep 20 ps of setup at SS on the same paths. With no such bound
-# the repair put 460 buffers on the header inputs and left hdr_data[190] -0.2 ps short of setup at SS
-# with the engines flat (run 29).
+# The header registers are clocked after the flat reference register at FF, so the hold buffers
+# narrow the header inputs' setup window: they keep 20 ps of setup at SS against the flat budgets,
+# which left +17.9 ps with the engines flat and +5.8 ps at the top's own sign-off, whose budgets
+# count from a register clocked later at SS (run 29). With no such bound the repair put 460 buffers
+# on the header inputs and left hdr_data[190] -0.2 ps short of setup at SS flat. Held to 20 ps
+# against the flow's own budgets instead, it put 327 buffers and the sign-off found +1.2 ps, since
+# the flow's extraction takes another register for those budgets than the sign-off's.
 set flat_hold_setup_margin 20

@@ -28,7 +28,8 @@ if {$reference eq ""} {
   error "hold: no register in $::env(FLAT_REFERENCE)"
 }
 
-# the constraints as the flat timing counts them, with the margin on the header inputs' early bound
+# the constraints with every port budget counted from that register, as the flat timing counts them,
+# and the header inputs' early bound flat_hold_margin ps earlier
 set handle [open $::env(SDC)]
 set text [read $handle]
 close $handle
@@ -145,8 +146,7 @@ connect_supplies
 set result [edit_session_place]
 puts "hold: placed, globally routed: $result"
 repair_area_price $eco_area_per_period
-# the hold buffers keep flat_hold_setup_margin ps of setup at SS on the same paths, whose window is
-# narrow: the header registers are clocked after the reference register at FF and before it at SS
+# the hold buffers keep flat_hold_setup_margin ps of setup at SS on the same paths
 repair_timing -hold -hold_margin 0 -setup_margin $flat_hold_setup_margin
 set result [edit_session_place]
 puts "hold: repaired: $result"
