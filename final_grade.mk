@@ -64,7 +64,9 @@ $(eval $(call final_grade_stage,place,flow/place.tcl,$(FINAL_GRADE_ENGINE_DIR)/s
 $(eval $(call final_grade_stage,cts,flow/clock_tree.tcl,$(FINAL_GRADE_ENGINE_DIR)/place/placed.odb,cts.odb,flow/checks.tcl flow/reports.tcl))
 $(eval $(call final_grade_stage,route,flow/global_route.tcl,$(FINAL_GRADE_ENGINE_DIR)/cts/cts.odb,global.odb,flow/checks.tcl flow/reports.tcl))
 $(eval $(call final_grade_stage,route,flow/detailed_route.tcl,$(FINAL_GRADE_ENGINE_DIR)/route/global.odb,routed.odb,))
-$(eval $(call final_grade_stage,final,flow/finish.tcl,$(FINAL_GRADE_ENGINE_DIR)/route/routed.odb,final.odb,flow/checks.tcl flow/reports.tcl))
+# the layout's own edits on the routed engine (flow/eco_engine.tcl), then fill
+$(eval $(call final_grade_stage,eco,flow/eco_engine.tcl,$(FINAL_GRADE_ENGINE_DIR)/route/routed.odb,routed.odb,flow/checks.tcl flow/checks_top.tcl))
+$(eval $(call final_grade_stage,final,flow/finish.tcl,$(FINAL_GRADE_ENGINE_DIR)/eco/routed.odb,final.odb,flow/checks.tcl flow/reports.tcl))
 
 $(FINAL_GRADE_ENGINE_DIR)/place/placed.def: $(FINAL_GRADE_ENGINE_DIR)/place/placed.odb
 $(FINAL_GRADE_ENGINE_DIR)/scan/stitched.v: $(FINAL_GRADE_ENGINE_DIR)/scan/stitched.odb

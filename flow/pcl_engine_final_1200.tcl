@@ -19,3 +19,15 @@ set clock_max_skew 27
 set clock_root_delay_cell BUFx12f_ASAP7_75t_SL
 set clock_far_leaf_reach 38
 unset -nocomplain clock_mean_target clock_latest_target clock_target_tolerance
+
+# ECO on the routed engine (flow/eco_engine.tcl)
+# key_valid reached its first buffer 39 um from its pin, so the timing view gave the pin 11.8 fF and
+# a 0.298 ns slew limit, which the top's key_valid nets into two engines broke at SS (0.317 ns in
+# the final top's sign-off); a buffer of its own beside the pin takes that wire (run 29)
+set eco_port_buffers {key_valid}
+set eco_port_buffer_cell BUFx4_ASAP7_75t_R
+# the router's access to the B pin of _14577_ (OR2x2, at 98.55 um on the first row) drew M1 over its
+# V0 (V0.M1.AUX.3, found by the final top's drc in three of the engines and missed by the engine's
+# own drc windows), and routed again in place it drew the same; two sites west, into the gap beside
+# it, its pins are reached otherwise
+set eco_move_cells {{_14577_ -2}}
