@@ -15,18 +15,18 @@ citrine_pcl,timed_endpoints,15676
 citrine_pcl,wire_length_um,428695
 citrine_pcl_1200,bench_latency_cycles,24
 citrine_pcl_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_1200,cell_area_um2,2937.86
+citrine_pcl_1200,cell_area_um2,2961.72
 citrine_pcl_1200,core_area_um2,222035
 citrine_pcl_1200,die_area_um2,222035
 citrine_pcl_1200,excepted_endpoints,0
 citrine_pcl_1200,exceptions,4
-citrine_pcl_1200,hold_slack_ns,0.012292
+citrine_pcl_1200,hold_slack_ns,0.014426
 citrine_pcl_1200,period_ns,0.83333
-citrine_pcl_1200,power_mw,1208.64
-citrine_pcl_1200,setup_slack_ns,0.027296
+citrine_pcl_1200,power_mw,1208.79
+citrine_pcl_1200,setup_slack_ns,0.005845
 citrine_pcl_1200,synth_cells,9162
 citrine_pcl_1200,timed_endpoints,15676
-citrine_pcl_1200,wire_length_um,494066
+citrine_pcl_1200,wire_length_um,494767
 citrine_pcl_final,bench_latency_cycles,24
 citrine_pcl_final,bench_lookups_per_kcycle,1000
 citrine_pcl_final,cell_area_um2,3390.07
@@ -43,18 +43,18 @@ citrine_pcl_final,timed_endpoints,15676
 citrine_pcl_final,wire_length_um,433085
 citrine_pcl_final_1200,bench_latency_cycles,24
 citrine_pcl_final_1200,bench_lookups_per_kcycle,1000
-citrine_pcl_final_1200,cell_area_um2,2959.64
+citrine_pcl_final_1200,cell_area_um2,2983.17
 citrine_pcl_final_1200,core_area_um2,222035
 citrine_pcl_final_1200,die_area_um2,222035
 citrine_pcl_final_1200,excepted_endpoints,0
 citrine_pcl_final_1200,exceptions,4
-citrine_pcl_final_1200,hold_slack_ns,0.012766
+citrine_pcl_final_1200,hold_slack_ns,0.014032
 citrine_pcl_final_1200,period_ns,0.83333
-citrine_pcl_final_1200,power_mw,1214.43
-citrine_pcl_final_1200,setup_slack_ns,0.020335
+citrine_pcl_final_1200,power_mw,1215.8
+citrine_pcl_final_1200,setup_slack_ns,0.004679
 citrine_pcl_final_1200,synth_cells,9289
 citrine_pcl_final_1200,timed_endpoints,15676
-citrine_pcl_final_1200,wire_length_um,507758
+citrine_pcl_final_1200,wire_length_um,508443
 pcl_engine,bench_latency_cycles,24
 pcl_engine,bench_lookups_per_kcycle,1000
 pcl_engine,cell_area_um2,1790.02
@@ -102,15 +102,15 @@ pcl_engine_final,timed_endpoints,14391
 pcl_engine_final,wire_length_um,244628
 pcl_engine_final_1200,bench_latency_cycles,24
 pcl_engine_final_1200,bench_lookups_per_kcycle,1000
-pcl_engine_final_1200,cell_area_um2,1942.36
+pcl_engine_final_1200,cell_area_um2,1942.46
 pcl_engine_final_1200,core_area_um2,24144.5
 pcl_engine_final_1200,die_area_um2,24144.5
 pcl_engine_final_1200,excepted_endpoints,0
 pcl_engine_final_1200,exceptions,2
-pcl_engine_final_1200,hold_slack_ns,0.010207
+pcl_engine_final_1200,hold_slack_ns,0.010212
 pcl_engine_final_1200,period_ns,0.83333
-pcl_engine_final_1200,power_mw,149.09
-pcl_engine_final_1200,setup_slack_ns,0.034092
+pcl_engine_final_1200,power_mw,149.089
+pcl_engine_final_1200,setup_slack_ns,0.034127
 pcl_engine_final_1200,synth_cells,8490
 pcl_engine_final_1200,timed_endpoints,14391
-pcl_engine_final_1200,wire_length_um,258682
+pcl_engine_final_1200,wire_length_um,258653
