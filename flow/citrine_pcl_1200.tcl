@@ -68,17 +68,13 @@ set merge_banks {
 # that removal 15 ps clear, as the other hold repairs
 set reset_hold_margin 15
 # With the engines flat their registers join the mean clock arrival, so the port budgets count from
-# another register than in the top's own timing, clocked earlier at FF: on run 28's layout the header
-# inputs kept -0.5 ps of hold at FF flat (check-flat-timing) and at least +12.3 ps at the top's own
-# sign-off. The hold ECO (flow/eco_hold.tcl) repairs them against the flat timing, in which the layout
-# tool's extraction read that layout's header hold 5.5 ps better than the sign-off's (+5.0 ps); its
-# margin of 15 ps, as the other hold repairs, covers that and leaves about 10 ps at the sign-off.
+# another register than in the top's own timing, clocked earlier at FF. The hold ECO
+# (flow/eco_hold.tcl) repairs the header inputs against the flat budgets, in which the layout tool's
+# extraction reads the header inputs' hold about 5.5 ps better than the sign-off's (run 29); its
+# margin of 15 ps, as the other hold repairs, covers that.
 set flat_hold_margin 15
 # The header registers are clocked after the flat reference register at FF, so the hold buffers
-# narrow the header inputs' setup window: they keep 20 ps of setup at SS against the flat budgets,
-# which left +17.9 ps with the engines flat and +5.8 ps at the top's own sign-off, whose budgets
-# count from a register clocked later at SS (run 29). With no such bound the repair put 460 buffers
-# on the header inputs and left hdr_data[190] -0.2 ps short of setup at SS flat. Held to 20 ps
-# against the flow's own budgets instead, it put 327 buffers and the sign-off found +1.2 ps, since
-# the flow's extraction takes another register for those budgets than the sign-off's.
+# narrow the header inputs' setup window: they keep 20 ps of setup at SS against the flat budgets.
+# The top's own budgets, which the sign-off reads, count from a register clocked later at SS, where
+# the header inputs keep +5.8 ps (run 29).
 set flat_hold_setup_margin 20
