@@ -42,6 +42,9 @@ Target                          Measures                                       L
 ``compare-engines``             every pin of the base and final engines, in    no pin moved,
                                 their abstracts and routed layouts, and both   added or removed;
                                 utilizations                                   56%
+``check-engine-insertion``      the final engine at 1.2 GHz against the grade  5 ps each
+                                engine: registers' mean and latest clock
+                                arrival at SS on their sign-off runs
 =============================== ============================================== ===================
 
 ``make checks`` runs every check and ``make checks-negative`` every negative
@@ -50,7 +53,7 @@ and ``make checks-grade`` on the 1.2 GHz speed grade, with that level's own
 constraints and sign-off runs, and ``compare-engines-grade``. ``make
 checks-final-grade`` does the same on the final revision at 1.2 GHz, with
 its engine's constraints, the grade top's constraints, the grade top's scan
-chains and ``compare-engines-final-grade``. The tools that the checks run
+chains, ``compare-engines-final-grade`` and ``check-engine-insertion``. The tools that the checks run
 are named in the tools folder.
 
 Inputs
@@ -242,19 +245,28 @@ Clock-tree targets
 ------------------
 
 The final engine at 1.2 GHz must be clocked as the grade engine, whose
-views the grade top's frozen tree was built to. Its clock-tree step
-estimates the registers' mean and latest arrival at SS on placement
-parasitics and stops the flow when either lies more than 5 ps from the
-grade engine's figures at the same step (``clock_mean_target`` and
-``clock_latest_target`` in the level's settings).
-``check-clock-targets-negative`` runs the step with the grade engine's skew
-bound of 25 ps, whose tree is 28 ps early, and passes only if the step
-stops on it. The step's
-estimate follows the sign-off's mean but not its latest register, so the
-sign-off figures of ``check-clocks-engine`` are the ones compared in the
-specification. ``make final-grade-engine-address`` prints the child-address
-slack against the period and against 683.33 ps, and fails when the stage's
-summary lacks either SRAM kind.
+views the grade top's frozen tree was built to. ``check-engine-insertion``
+times both engines alone at SS, each from its sign-off run's netlist and
+parasitics (``scripts/check_clocks.tcl``, the script of
+``check-clocks-engine``), and fails when the final engine's registers'
+mean or latest clock arrival lies more than 5 ps from the grade engine's.
+On run 28's final engine it failed on the latest register (+20.3 ps, run
+29). Its negative target gives a copy of the final engine's netlist the
+RVT flavour of the delay cell ahead of its clock root, which clocks every
+register about 14 ps later, and passes only if the check fails on both
+figures.
+
+A level's clock-tree step may also be held to a mean and latest arrival
+that it estimates on placement parasitics (``clock_mean_target`` and
+``clock_latest_target``): it stops the flow when either lies more than 5 ps
+from them. The grade engine is held so to release 1.4's insertion.
+``check-clock-targets-negative`` runs the grade engine's step with the base
+engine's skew bound of 25 ps, whose tree is 37 ps early, and passes only if
+the step stops on it. The estimate follows the sign-off's mean but not its
+latest register, so the final engine at 1.2 GHz sets no such targets.
+``make final-grade-engine-address`` prints the child-address slack against
+the period and against 683.33 ps, and fails when the stage's summary lacks
+either SRAM kind.
 
 ECO proof
 ---------
@@ -307,6 +319,6 @@ at SS and hold slack at FF of each path class (an endpoint's class follows
 its unit: inside an engine, the pair and column merges, the result
 registers, the header registers, the reset synchronizers, the key builder
 and so on), and each unit's mean clock arrival at SS against the mean of all
-registers, with each engine's clock input at its first clock buffer. It
+registers, with each engine's clock input at its root clock buffer (``clkbuf_0_clk``). It
 stops with an error when the timer does not finish or a report has no
 endpoint. Run 22's class and arrival tables come from it.

@@ -132,8 +132,8 @@ the edge after the fall's window and for hold at the edge that the window
 counts from, so that every result bit takes the reset at the same edge
 (``make checks``, ``check-reset-entry``). On the 1.125 GHz tops of release
 1.5 the fall meets edge A by +46.8 ps or more and edge A - 1 by +186.4 ps or
-more (run 27), and on the 1.2 GHz tops of release 1.6 by +27.3 ps and
-+154.0 ps or more (run 28); the specification gives each top's figures
+more (run 27), and on the 1.2 GHz tops of release 1.7 by +36.1 ps and
++150.4 ps or more (run 29); the specification gives each top's figures
 under Reset's entry.
 
 Scan and test mode
@@ -178,12 +178,9 @@ Power
 -----
 
 The power figures of the 1.125 GHz levels are those of each level's whole
-sign-off in run 27, on the layouts of release 1.5. The 1.2 GHz columns of
-the tables below and the 1.2 GHz figures of this section are release
-1.4's (run 26) and were not taken again: on release 1.6's layouts (run 28)
-the whole sign-offs give totals of 148.2 mW for the grade engine,
-148.9 mW for the final engine at 1.2 GHz, 1,208.6 mW for the grade top and
-1,214.4 mW for the final top at 1.2 GHz, broken down in their reports. The sign-off analyses the signed-off netlist with its TT
+sign-off in run 27, on the layouts of release 1.5, and those of the
+1.2 GHz levels those of each level's whole sign-off in run 29, on the
+layouts of release 1.7 (the grade engine's layout is run 28's). The sign-off analyses the signed-off netlist with its TT
 parasitics on the run test=workload, in mode func at corner TT, as its
 report states. Every pin's activity comes from that testbench run on the
 same netlist (4,012 ns at 888.88 ps, 3,768 ns at 833.33 ps), and an
@@ -193,27 +190,27 @@ no cell delays, so glitch power is left out.
 =============== ================ ==================== =================== =========================
 Power (mW)      ``pcl_engine``   ``pcl_engine_final`` ``pcl_engine_1200`` ``pcl_engine_final_1200``
 =============== ================ ==================== =================== =========================
-internal        56.57            56.59                59.87               59.82
-switching       5.35             5.64                 4.77                5.05
-leakage         2.202            2.208                2.209               2.212
-clock           2.11             2.15                 2.30                2.27
-sequential      3.81             3.91                 3.76                3.84
-combinational   4.07             4.23                 3.74                3.93
-macro           129.13           129.15               137.13              137.13
-total           139.12           139.44               146.93              147.17
+internal        56.57            56.59                60.32               60.53
+switching       5.35             5.64                 5.55                6.26
+leakage         2.202            2.208                2.209               2.215
+clock           2.11             2.15                 2.21                2.37
+sequential      3.81             3.91                 4.04                4.12
+combinational   4.07             4.23                 4.38                4.95
+macro           129.13           129.15               137.54              137.66
+total           139.12           139.44               148.16              149.09
 =============== ================ ==================== =================== =========================
 
 =============== ================ ===================== ==================== ==========================
 Power (mW)      ``citrine_pcl``  ``citrine_pcl_final`` ``citrine_pcl_1200`` ``citrine_pcl_final_1200``
 =============== ================ ===================== ==================== ==========================
-internal        11.32            11.15                 13.64                13.80
-switching       10.24            10.11                 13.10                13.44
-leakage         0.101            0.103                 0.135                0.134
-clock           3.09             3.09                  3.83                 3.84
-sequential      4.54             4.49                  4.81                 4.83
-combinational   14.03            13.78                 18.24                18.70
-macro           1,112.92         1,115.52              1,175.46             1,177.35
-total           1,134.58         1,136.88              1,202.33             1,204.73
+internal        11.32            11.15                 10.62                10.51
+switching       10.24            10.11                 12.82                12.53
+leakage         0.101            0.103                 0.051                0.053
+clock           3.09             3.09                  3.67                 3.70
+sequential      4.54             4.49                  5.53                 5.44
+combinational   14.03            13.78                 14.30                13.95
+macro           1,112.92         1,115.52              1,185.30             1,192.71
+total           1,134.58         1,136.88              1,208.79             1,215.80
 =============== ================ ===================== ==================== ==========================
 
 Internal, switching and leakage power are the timer's figures from the
@@ -225,8 +222,8 @@ power given to each active SRAM (3.0 mW for a 256x64 and 5.0 mW for a
 kinds fall short of it by that analysis power.
 
 The top's report counts each of its eight engines as a macro at the total
-of the engine level's own whole sign-off (139.1, 139.4, 146.9 and
-147.2 mW), as
+of the engine level's own whole sign-off (139.1, 139.4, 148.2 and
+149.1 mW), as
 its notes state. It takes no power from the engines' timing views, which
 carry none. The top's macro row is therefore eight times its engine's
 total, and its internal, switching and leakage rows and its clock,
@@ -235,11 +232,11 @@ sequential and combinational groups cover the top's own cells alone.
 Nearly all of the block's leakage is in the engines' SRAMs. An engine leaks
 2.21 mW, of which its SRAMs account for 2.19 mW in the sign-off's
 per-instance table. The base and final tops' own cells leak 0.101 and
-0.103 mW, with 22.9% and 23.1% SLVT cells. The 1.2 GHz top has 28.8% SLVT cells and leaks
-0.135 mW, which is 0.011% of its 1,202.3 mW total
-and 0.5% of the 26.9 mW of its own cells. With its eight engines the
-1.2 GHz block leaks 17.8 mW. The final top at 1.2 GHz has 29.1% SLVT cells
-and leaks 0.134 mW (run 27 for the 1.125 GHz tops, run 26 for the 1.2 GHz
+0.103 mW, with 22.9% and 23.1% SLVT cells (``check-slvt``). The 1.2 GHz top has
+16.7% SLVT cells and leaks 0.051 mW, which is 0.004% of its 1,208.8 mW
+total and 0.2% of the 23.5 mW of its own cells. With its eight engines the
+1.2 GHz block leaks 17.7 mW. The final top at 1.2 GHz has 17.3% SLVT cells
+and leaks 0.053 mW (run 27 for the 1.125 GHz tops, run 29 for the 1.2 GHz
 tops).
 
 The SRAMs have a typical view only, and their power is what that view and
@@ -303,13 +300,13 @@ Item                           Release 1.1 base         1.2 GHz grade
 test ports, 40% of the period  355.552 ps               333.332 ps
 ``rst_n``'s fall after the     100 ps                   75 ps
 mean clock arrival
-mean clock arrival, SS, flat   643.0 ps                 654.8 ps
-engines' clock inputs, flat    411.7 to 418.6 ps        403.5 to 419.2 ps
-port registers from the mean   28.3 ps (sign-off)       17.3 ps (sign-off, func)
+mean clock arrival, SS, flat   643.0 ps                 654.9 ps
+engines' clock inputs, flat    411.7 to 418.6 ps        403.6 to 419.2 ps
+port registers from the mean   28.3 ps (sign-off)       16.3 ps (sign-off, func)
 engine insertion               249.0 ps                 262.6 ps
 SRAM analysis power            3.0 and 5.0 mW           3.2 and 5.34 mW
 engine power (TT, workload)    137.7 mW                 148.2 mW
-block power (TT, workload)     1,122.6 mW               1,208.6 mW
+block power (TT, workload)     1,122.6 mW               1,208.8 mW
 static drop, top worst rail    1.81%                    1.94%
 static drop, engine            0.346%                   0.360%
 ============================== ======================== ========================
@@ -318,24 +315,26 @@ The header input delay (400 ps) and the result output delay (355 ps) are
 the same absolute budgets, so the chip's paths to the block's ports keep
 their timing and only the internal margin shrinks. The grade's SDC
 differs from the base's only in the rows above; its shift constraints are
-the base's. The grade's figures are those of run 28's layouts (the engines'
-write permit). The flat figures are the top timed with its engines flat
+the base's. The grade's figures are those of run 29's layouts (the engines'
+write permit, the grade engine as laid out in run 28). The flat figures are the top timed with its engines flat
 (``make flat-report-grade``), each engine's clock input taken at its first
 clock buffer. The port registers' spread is the sign-off's, in which the
-registers that take ``rst_n`` count among them. The grade's tree is 11.8 ps
+registers that take ``rst_n`` count among them. The grade's tree is 11.9 ps
 later than release 1.1's on the mean, which the port budgets count from,
 so the chip's clock source sees a later block. Its worst port register
-stands 23.9 ps from the mean with the engines flat (the ingress valid) and
-the result registers at most 1.5 ps, within the 41.7 ps limit with 5 ps to
-spare. With the engines flat, hold at FF from ``hdr_data[8]`` to its
-register misses by 0.5 ps (``check-flat-timing``, ``signoff/pending``); the top's own sign-off
-keeps +12.3 ps of hold.
+stands 23.8 ps from the mean with the engines flat (the ingress valid) and
+the result registers at most 2.4 ps, within the 41.7 ps limit with 5 ps to
+spare. The header inputs carry hold buffers beside their registers, repaired
+against the budgets as they count with the engines flat: there they keep
++18.2 ps of hold at FF and +19.6 ps of setup at SS (``make
+flat-report-grade``), and at the top's own sign-off +5.8 ps of setup at SS
+on ``hdr_data[52]``, the block's worst path.
 
 The grade's result registers stand in a bank 240 um west of their pins,
 not in the east column, and its scan chains end on them, so the paths from
 the result registers to ``res_*`` and from the chains' last flops to
 ``scan_out`` run 240 um inside the block (the result and test outputs keep
-+18.4 ps flat at SS against the output budgets, on ``res_tag[11]``). The engine's timing views carry its later
++17.9 ps flat at SS against the output budgets, on ``res_tag[11]``). The engine's timing views carry its later
 insertion, and the grade's top tree is balanced to them.
 
 Final revision at 1.2 GHz
@@ -355,25 +354,27 @@ constraints leave out the grade engine's bound on the SRAM address pins.
 ============================== ======================== ========================
 Item                           1.2 GHz grade            Final at 1.2 GHz
 ============================== ======================== ========================
-mean clock arrival, SS, flat   681.2 ps                 681.6 ps
-engines' clock inputs, flat    423.5 to 437.5 ps        428.8 to 443.9 ps
-port registers from the mean   19.2 ps (sign-off, func) 19.2 ps (sign-off, func)
-engine insertion, mean         264.4 ps                 261.6 ps
-engine power (TT, workload)    146.9 mW                 147.2 mW
-block power (TT, workload)     1,202.3 mW               1,204.7 mW
-static drop, top worst rail    1.93%                    1.93%
-static drop, engine            0.334%                   0.322%
+mean clock arrival, SS, flat   654.9 ps                 652.0 ps
+engines' clock inputs, flat    403.6 to 419.2 ps        425.8 to 444.3 ps
+port registers from the mean   16.3 ps (sign-off, func) 18.1 ps (sign-off, func)
+engine insertion, mean         262.6 ps                 258.4 ps
+engine insertion, latest       274.2 ps                 274.6 ps
+engine power (TT, workload)    148.2 mW                 149.1 mW
+block power (TT, workload)     1,208.8 mW               1,215.8 mW
+static drop, top worst rail    1.94%                    1.96%
+static drop, engine            0.360%                   0.415%
 ============================== ======================== ========================
 
-The flat figures come from ``make flat-report-final-grade`` (run 25). The
-port registers' spread is the sign-off's of run 26, as for the grade. The
-top keeps the grade top's tree with three changes: the nine registers that
-the decoder's change feeds (``decoded_valid`` and one status bit of the
-result line) take their clock four buffers late, and the leaf buffers at
-the clock pins of engines 0, 1, 2, 4, 5 and 6 are one size smaller, so that
-the final engine's registers land where the grade engine's did. The
-engine's timing views carry its own insertion, whose clock path is 12.4 ps
-shorter than the grade engine's.
+The figures are those of run 29's layouts (the grade engine's is run
+28's). The flat figures come from ``make flat-report-grade`` and ``make
+flat-report-final-grade``, each engine's clock input taken at its root
+clock buffer, which in the final engine stands behind a delay cell; the
+engine insertion is that of ``check-engine-insertion`` at SS. The top
+keeps the grade top's tree with one change: the nine registers that the
+decoder's change feeds (``decoded_valid`` and one status bit of the result
+line) take their clock four buffers late. The engine's timing views carry
+its own insertion, whose mean at SS is 4.2 ps before the grade engine's
+and whose latest register is 0.4 ps after the grade engine's.
 
 Changes since release 1.0
 -------------------------
@@ -408,9 +409,8 @@ Open items
   unchanged. At the sign-off's release bars, where nothing may stay open,
   both tops fail on that item alone (run 19); both engines pass them.
 - The speed grade's top shows the same ``drc`` markers inside its engines
-  (20,474 in run 28) and its sign-off stays open on that item alone. With
-  its engines flat, hold at FF from ``hdr_data[8]`` misses by 0.5 ps
-  (run 28). Its merge paths moved by up to 20.7 ps between layouts of
+  (20,474 in run 29) and its sign-off stays open on that item alone. Its
+  merge paths moved by up to 20.7 ps between layouts of
   release 1.4 that differ only in placement density or the placer's seed
   (runs 22 and 24).
 - The final top is the base top's layout with a functional ECO: its figures

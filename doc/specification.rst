@@ -165,7 +165,7 @@ The worst of the five groups (result valid, result registers, gate enable,
 ingress valid, top reset register) in ``check-reset-entry``, on each top's
 sign-off netlist and parasitics: before the ECO on the layouts released
 before release 1.4 (run 26), and after it on the shipped layouts, those of
-release 1.5 at 1.125 GHz (run 27) and of release 1.6 at 1.2 GHz (run 28):
+release 1.5 at 1.125 GHz (run 27) and of release 1.7 at 1.2 GHz (run 29):
 
 ========================== ================ ================ ==================
 Top                        Before the ECO,  Shipped,         Shipped,
@@ -173,8 +173,8 @@ Top                        Before the ECO,  Shipped,         Shipped,
 ========================== ================ ================ ==================
 ``citrine_pcl``            -506.8 ps        +46.8 ps         +186.9 ps
 ``citrine_pcl_final``      -507.2 ps        +46.8 ps         +186.4 ps
-``citrine_pcl_1200``       -579.3 ps        +27.8 ps         +154.5 ps
-``citrine_pcl_final_1200`` -580.0 ps        +27.3 ps         +154.0 ps
+``citrine_pcl_1200``       -579.3 ps        +37.2 ps         +150.9 ps
+``citrine_pcl_final_1200`` -580.0 ps        +36.1 ps         +150.4 ps
 ========================== ================ ================ ==================
 
 Clock gating and test
@@ -629,18 +629,31 @@ has its own constraints (``constraints/pcl_engine_1200``,
 ``constraints/citrine_pcl_1200``), layout settings and sign-off
 configuration.
 
-The levels shipped since release 1.6 are run 28's, with the engines' write
-permit. The grade top's repairs put no buffers against crosstalk where no
+The levels shipped in release 1.7 have the engines' write permit: the
+grade engine of run 28, and the grade top, the final engine and the final
+top at 1.2 GHz of run 29. The grade top's repairs put no buffers against crosstalk where no
 timing aim asks for them (``top_noise_cures``): at the global route those
 buffers were about 9,500 on 8,500 nets of the spine, chains of them on the
 long merge, profile and result nets, and the global route's repair ended
 84 to 211 ps short on every layout with the permit's engines (run 28),
 while without them it closes
-with +27.3 ps at its sign-off. Its reset ECO then repairs the slew of the
+at its sign-off. Its reset ECO then repairs the slew of the
 nets behind the case-analysis ports (``case_net_slews``), which the
-timer does not see; one of them broke its slew limit without those buffers. Where the figures below
+timer does not see; one of them broke its slew limit without those buffers.
+Before the reset ECO, a hold ECO repairs the header inputs against the port
+budgets as they count with the engines flat (``flow/eco_hold.tcl``, run 29):
+with the engines' registers in the mean clock arrival the budgets count
+from a register clocked earlier at FF than the one of the top's own
+timing, and the header registers, at the spine's west end, are clocked
+late, so on run 28's layout the header inputs missed hold at FF by 0.5 ps
+with the engines flat where the top's sign-off kept +12.3 ps. The ECO puts
+hold buffers beside the header registers (283 on the shipped layout),
+holding 15 ps over the flat budgets' early bound and 20 ps of setup; with the engines flat the header inputs
+then keep +18.2 ps of hold at FF and +19.6 ps of setup at SS, and at the
+top's own sign-off, whose budgets count from a register clocked later at
+SS, +5.8 ps of setup, the top's worst path. Where the figures below
 name layouts 72 and 88 or runs 20 to 26, they are those of release 1.4's
-levels and were not taken again on run 28's.
+levels and were not taken again on run 28's or run 29's.
 
 Only the period and the bounds that follow from it change:
 
@@ -983,8 +996,15 @@ constraints ask and what the grade engine as laid out leaves the top (its
 latest output 280 ps after the mean arrival at SS), so that it stands in the
 grade engine's place; with 450 ps its outputs came up to 82 ps later than
 the grade engine's on run 28's grade top, and the pair merge missed by
-19.4 ps. A BUFx12f ahead of its clock root holds its registers within
-4 ps of the grade engine's insertion at the clock-tree step. The ECO's
+19.4 ps. Its registers' mean and latest clock arrival at SS stand within
+5 ps of the grade engine's at the sign-off (``check-engine-insertion``):
+its leaf buffers that reach farther than 38 um take the strongest clock
+buffer, and an SLVT BUFx12f ahead of its clock root sets the whole tree,
+which puts the mean 4.2 ps before the grade engine's and the latest
+register 0.4 ps after it (run 29). An ECO on the routed engine
+(``flow/eco_engine.tcl``) gives ``key_valid`` a buffer beside its pin, so
+that the pin's view is one buffer's input, and moves one gate whose pin
+access broke ``V0.M1.AUX.3`` two sites along its row. The ECO's
 cones read the grade top's copies of the header bits short of any hold
 buffer (run 28).
 

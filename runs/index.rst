@@ -50,6 +50,10 @@ Run  Level       Stage reached  WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   A
      1.2GHz                     +32.7     0          +13.0     14 edges  0     1,931.0 (a)
 28   top, final  sign-off OPEN  +27.3     0          +12.3     16 edges  0     2,937.9 (a)   r28_grade_write_permit
      1.2GHz                     +20.3     0          +12.8     0         0     2,959.6 (a)
+29   eng. final  sign-off PASS  +34.1     0          +10.2     13 edges  0     1,942.5 (a)   r29_flat_hold_insertion
+     1.2GHz
+29   top, final  sign-off OPEN  +5.8      0          +14.4     16 edges  0     2,961.7 (a)   r29_flat_hold_insertion
+     1.2GHz                     +4.7      0          +14.0     0         0     2,983.2 (a)
 ==== =========== ============== ========= ========== ========= ========= ===== ============= ===================
 
 Overflow at the engine counts gcell edges with one track over the reduced
@@ -74,7 +78,11 @@ over the full). Run 28 lays out the four 1.2 GHz levels again with the
 write permit: the rows give the grade engine and the final engine at
 1.2 GHz, then the grade top and the final top at 1.2 GHz (the decoder's ECO
 on it); overflow counts gcell edges over the reduced capacity, none over
-the full. Area of run 01
+the full. Run 29 repairs the grade top's header inputs for hold with the
+engines flat and lays out the final engine at 1.2 GHz again with its clock
+held to the grade engine's at the sign-off and an ECO on its routed
+layout: the rows give that engine, then the grade top and the final top at
+1.2 GHz made again on it; overflow counts as in run 28. Area of run 01
 is the standard-cell area after synthesis, and (a) marks the sign-off's cell area, which leaves out taps. (b) is the
 standard-cell area at synthesis. Runs 10, 11 and 13 are
 of the final revision's engine, run 15 of its top (an ECO of run 12's layout) and run 18 of its top on the compact base (an ECO of run 17's layout), runs 10 and 11 with the flow's own timing (run 11 holds the
@@ -98,3 +106,5 @@ where the reset ECO's cells stand in the base and grade tops).
 routed engine and the final base top) and
 ``top_write_permit_reset_eco_cells.png`` (run 27, the reset ECO's cells).
 ``top_grade_write_permit.png`` (run 28, the routed grade top).
+``top_grade_flat_hold.png`` and ``top_grade_hold_eco_cells.png`` (run 29,
+the routed grade top and the hold ECO's buffers at the header pins).
